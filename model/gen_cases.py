@@ -31,13 +31,16 @@ def reachable_alignments():
     return reachable
 
 
-def search_one(cmd, part, table):
+def search_one(cmd, part, table, changed=None):
     line = table[16 * cmd.mode + cmd.shape]
     samples = []
     for x, y in model.template_positions(cmd):
         side = 1 if model.line_distance(line, x, y) >= 0 else 0
         if side == part:
-            samples.append((x, y, model.template_sample(cmd.x + x, cmd.y + y)))
+            value = model.template_sample(cmd.x + x, cmd.y + y)
+            if changed and (x, y) in changed:
+                value = changed[(x, y)]
+            samples.append((x, y, value))
     return model.search_partition(model.Window(cmd, part), samples)
 
 
@@ -252,7 +255,32 @@ def one_side_commands(rng, table):
     return commands
 
 
-def ramp_commands(rng):
+def refined_offsets(cmd, table, changed=None):
+    offsets = []
+    for part in range(2):
+        trace = search_one(cmd, part, table, changed)
+        offsets.append((trace.hx, trace.hy))
+    return offsets
+
+
+def find_sensitive_unit(rng, table, shape, position, bit):
+    # Try units until clearing one bit of one template sample moves a refined
+    # vector, so that a wrong bit there in the search's template array shows
+    # at the motion port.
+    for attempt in range(4000):
+        cmd = random_command(rng, shape)
+        cmd.above, cmd.left = 0, 1
+        x, y = position
+        value = model.template_sample(cmd.x + x, cmd.y + y)
+        if not value >> bit & 1:
+            continue
+        changed = {position: value & ~(1 << bit)}
+        if refined_offsets(cmd, table) != refined_offsets(cmd, table, changed):
+            return cmd, attempt + 1
+    raise RuntimeError("no unit found whose search turns on bit %d of template sample %s" % (bit, position))
+
+
+def ramp_commands(rng, table):
     commands = []
     shapes = (0, 1, 3, 4, 7, 11, 15, 5)
     for unit in range(24):
@@ -269,6 +297,12 @@ def ramp_commands(rng):
                 ix = dx + rng.randint(-14, 14)
                 iy = dy + rng.randint(-14, 14)
             set_mv(cmd, part, ix * 16 + rng.randint(0, 15), iy * 16 + rng.randint(0, 15))
+        commands.append(cmd)
+
+    # Add 8 x 64 units whose search turns on bit 3 of left template sample (x - 1, y + 62)
+    for unit in range(2):
+        cmd, attempts = find_sensitive_unit(rng, table, 3, (-1, 62), 3)
+        print("  ramp: left template bit unit found after %d attempts" % attempts)
         commands.append(cmd)
     return commands
 
@@ -453,7 +487,7 @@ def main():
 
     # Smooth picture
     model.PICTURE = "ramp"
-    lines, folder = write_case("ramp", ramp_commands(random.Random(707)), table, info_extra=(0, 1))
+    lines, folder = write_case("ramp", ramp_commands(random.Random(707), table), table, info_extra=(0, 1))
     model.PICTURE = "noise"
     summary += lines + [""]
 
