@@ -790,6 +790,27 @@ module tb_bannu_gpm;
     core_history <= {core_history[6:0], rst_n};
   end
 
+  // search take monitor
+  int   search_take [0:MAX_UNITS-1];
+  int   takes_seen = 0;
+  bit   track_takes = 1'b0;
+  logic cmd_ready_last = 1'b0;
+  logic bvalid_last = 1'b0;
+  int   bvalid_rise = 0;
+
+  always @(posedge clk) begin : search_take_monitor
+    // With the queue of four units full and enabled, cmd_ready rises only in the cycle after the search takes a unit.
+    if (track_takes && rst_n && cmd_ready && !cmd_ready_last && cmd_index >= 4) begin
+      search_take[cmd_index - 4] <= cycle;
+      takes_seen <= cmd_index - 3;
+    end
+    if (axi_bvalid && !bvalid_last) begin
+      bvalid_rise <= cycle;
+    end
+    cmd_ready_last <= cmd_ready;
+    bvalid_last <= axi_bvalid;
+  end
+
   // AXI port monitor
   logic [7:0]  axi_history = 8'hFF;
   bit          bresp_held = 1'b0;
@@ -1414,12 +1435,92 @@ module tb_bannu_gpm;
   endtask
 
   // test: workload
+  int clear_latency = 0;
+  int longest_search = 0;
+
+  // Clear SEARCH_MAX where each search is expected to end and judge what the clear kept.
+  // A search of a unit ends SEARCH_LAST cycles after the cmd_ready rise that marks its take,
+  // so a search that ends in the first cycle of the clear's response (bvalid) must stay counted.
+  task automatic clear_at_search_ends();
+    logic [31:0] last;
+    logic [31:0] longest;
+    int search_time;
+    int target;
+    int start;
+    int clear_cycle;
+    int search_end;
+    int expected;
+    int judged;
+    int met;
+    judged = 0;
+    met = 0;
+
+    // learn the first search time
+    wait (takes_seen > 1);
+    read_value(ADDR_SEARCH_LAST, last);
+    search_time = int'(last);
+    longest_search = search_time;
+
+    for (int unit = 1; unit < unit_count - 4; unit++) begin
+      wait (takes_seen > unit);
+
+      // aim the response at the end predicted from the last search time
+      target = search_take[unit] + search_time;
+      start = target - clear_latency;
+      if (start <= cycle) begin
+        $display("unit %0d: clear too late for a search end at cycle %0d", unit, target);
+        continue;
+      end
+      wait_cycles(start - cycle);
+      write_expect(ADDR_SEARCH_MAX, 32'h0, 4'hF, 0, RESP_OKAY, "SEARCH_MAX clear at a search end");
+      @(posedge clk);
+      clear_cycle = bvalid_rise;
+      clear_latency = clear_cycle - start;
+
+      // read both registers after this search and before the next
+      wait_cycles(target + 32 - cycle);
+      read_value(ADDR_SEARCH_LAST, last);
+      read_value(ADDR_SEARCH_MAX, longest);
+      search_time = int'(last);
+      longest_search = search_time > longest_search ? search_time : longest_search;
+      search_end = search_take[unit] + search_time;
+      if (search_end + 4 > target + 32 || cycle >= search_end + search_time / 2) begin
+        $display("unit %0d: search end at cycle %0d too far from the clear at %0d to judge", unit, search_end, clear_cycle);
+        continue;
+      end
+      expected = clear_cycle <= search_end ? search_time : 0;
+      judged++;
+      if (clear_cycle == search_end) begin
+        met++;
+      end
+      if (int'(longest) != expected) begin
+        report_error($sformatf("unit %0d: SEARCH_MAX reads %0d after a clear at cycle %0d and a search of %0d cycles ending at %0d, expected %0d",
+                               unit, longest, clear_cycle, search_time, search_end, expected));
+      end
+    end
+    $display("%0d SEARCH_MAX clears judged, %0d in the cycle a search ended", judged, met);
+    if (met == 0) begin
+      report_error("no SEARCH_MAX clear fell in the cycle a search ended");
+    end
+  endtask
+
   task automatic test_workload();
     logic [31:0] value;
+    int start;
     start_run();
+    track_takes = 1'b1;
+    start = cycle;
     write_expect(ADDR_SEARCH_MAX, 32'h0, 4'hF, 0, RESP_OKAY, "SEARCH_MAX clear");
-    run_all();
+    @(posedge clk);
+    clear_latency = bvalid_rise - start;
+    fork
+      run_all();
+      clear_at_search_ends();
+    join
+
+    // The clears leave SEARCH_MAX with the last units only, so the figure also takes the SEARCH_LAST readings.
     read_value(ADDR_SEARCH_MAX, value);
+    value = int'(value) > longest_search ? value : 32'(longest_search);
     $display("FIGURE cu16_search_cycles %0d", value);
     read_value(ADDR_LANES, value);
     $display("FIGURE lanes %0d", value);
