@@ -1,4 +1,4 @@
-include = "signoff/bannu_gpm.limits.toml"
+include = ["signoff/bannu_gpm.limits.toml", "signoff/bannu_gpm.bumps.toml"]
 design = "design.json"
 
 # clk and axi_clk come from one source with rising edges aligned.
@@ -46,3 +46,33 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
+
+[[coverage.exclude]]
+module = "gpm_interp"
+text = ["default: begin"]
+reason = "The interpolator state is reset to IDLE and loaded only with IDLE, PREP or ISSUE, so its fourth code and this recovery arm cannot be reached."
+
+[[coverage.exclude]]
+module = "gpm_template"
+text = ["default: begin"]
+reason = "The template unit step is reset to IDLE and loaded only with its seven named codes, so code 7 and this recovery arm cannot be reached."
+
+[[coverage.exclude]]
+module = "gpm_search_best"
+text = ["default: begin"]
+reason = "sum_kind carries the job kind that the sequencer builds, which is only KIND_PAIR, KIND_CENTRE or KIND_CROSS, so code 3 never arrives."
+
+[[coverage.exclude]]
+module = "gpm_search_seq"
+text = ["if (remaining >= COLUMNS) begin"]
+reason = "At 32 lanes a tile is four columns and every above width and left part is a multiple of four columns, so no tile lies partly inside the template. The partial tile serves the other lane counts."
+
+[[coverage.exclude]]
+module = "gpm_search_seq"
+text = ["if (build_enable[1]) begin"]
+reason = "At 32 lanes the above sweep has an even number of tiles and a centre job starts on an even tile, so its second tile always has columns. A single-tile centre job serves the other lane counts."
+
+[[coverage.exclude]]
+module = "gpm_search_seq"
+text = ["if (32'(job_column) + 1 < LEFT_TILES) begin"]
+reason = "LEFT_TILES is 1 at 32 lanes, so the left stream has one column tile a band. The second column tile serves 24 lanes."
