@@ -5,7 +5,9 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 
 include flow/config.mk
+-include scripts/own/checks.mk
 export
+PYTHON_EXE ?= python3
 
 BUILD     := build/bannu_gpm
 LOGS      := $(BUILD)/logs
@@ -13,33 +15,94 @@ NETLIST   := $(BUILD)/synth/bannu_gpm.v
 FLOORPLAN := $(BUILD)/floorplan.odb
 SCAN      := $(BUILD)/scan.odb
 PLACE     := $(BUILD)/place.odb
+CTS       := $(BUILD)/cts.odb
+ROUTE     := $(BUILD)/route.odb
+DROUTE    := $(BUILD)/droute.odb
+FINAL     := $(BUILD)/final/bannu_gpm.odb
+GDS       := $(BUILD)/final/bannu_gpm.gds
+CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC       := constraints/func.sdc constraints/shift.sdc
 OPENROAD  := openroad -threads $(THREADS) -no_init -exit
+
+# Key each stage on the content of its inputs
+# A key file changes only when the content does, so new file dates from a fresh checkout rerun no stage.
+KEYS   := $(BUILD)/keys
+COMMON := Kit views|Liberty by corner and flavour|Threads
+key     = python3 scripts/stage_key.py $(KEYS)/$(1) "$(2)" $(3)
+$(KEYS)/synth: FORCE
+	@$(call key,synth,Kit views|Liberty by corner and flavour|Synthesis,design.json $(RTL) flow/synth.tcl scripts/cell_table.py)
+$(KEYS)/floorplan: FORCE
+	@$(call key,floorplan,$(COMMON)|Floorplan,flow/floorplan.tcl flow/load.tcl)
+$(KEYS)/scan: FORCE
+	@$(call key,scan,$(COMMON)|Scan,flow/scan.tcl flow/load.tcl)
+$(KEYS)/place: FORCE
+	@$(call key,place,$(COMMON)|Scan|Placement,flow/place.tcl flow/load.tcl $(SDC))
+$(KEYS)/cts: FORCE
+	@$(call key,cts,$(COMMON)|Placement|Clock tree,flow/cts.tcl flow/load.tcl $(SDC))
+$(KEYS)/route: FORCE
+	@$(call key,route,$(COMMON)|Placement|Clock tree|Routing,flow/route.tcl flow/load.tcl $(SDC))
+$(KEYS)/droute: FORCE
+	@$(call key,droute,$(COMMON)|Placement|Routing|Finish,flow/droute.tcl flow/load.tcl)
+$(KEYS)/finish: FORCE
+	@$(call key,finish,$(COMMON)|Placement,flow/finish.tcl flow/load.tcl $(SDC))
+$(KEYS)/gds: FORCE
+	@$(call key,gds,Kit views|,Makefile)
+FORCE:
 
 # Time each stage into its log
 run = mkdir -p $(LOGS) && start=$$(date +%s) && $(2) 2>&1 | tee $(LOGS)/$(1).log && \
       echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log
 
-.PHONY: all synth floorplan scan place check ci ci-function ci-early cases model bench clean
+.PHONY: all synth floorplan scan place cts route droute finish gds bumps check ci ci-function ci-early cases model bench signoff clean
 
-all: place
+all: gds
 
 synth: $(NETLIST)
-$(NETLIST): design.json $(RTL) flow/synth.tcl flow/config.mk scripts/cell_table.py
+$(NETLIST): $(KEYS)/synth
 	@$(call run,synth,yosys -c flow/synth.tcl)
 
 floorplan: $(FLOORPLAN)
-$(FLOORPLAN): $(NETLIST) flow/floorplan.tcl flow/load.tcl flow/config.mk
+$(FLOORPLAN): $(NETLIST) $(KEYS)/floorplan
 	@$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
 scan: $(SCAN)
-$(SCAN): $(FLOORPLAN) flow/scan.tcl flow/load.tcl
+$(SCAN): $(FLOORPLAN) $(KEYS)/scan
 	@$(call run,scan,$(OPENROAD) flow/scan.tcl)
 
 place: $(PLACE)
-$(PLACE): $(SCAN) flow/place.tcl flow/load.tcl $(SDC)
+$(PLACE): $(SCAN) $(KEYS)/place
 	@$(call run,place,$(OPENROAD) flow/place.tcl)
+
+cts: $(CTS)
+$(CTS): $(PLACE) $(KEYS)/cts
+	@$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+route: $(ROUTE)
+$(ROUTE): $(CTS) $(KEYS)/route
+	@$(call run,route,$(OPENROAD) flow/route.tcl)
+
+droute: $(DROUTE)
+$(DROUTE): $(ROUTE) $(KEYS)/droute
+	@$(call run,droute,$(OPENROAD) flow/droute.tcl)
+
+finish: $(FINAL)
+$(FINAL): $(DROUTE) $(KEYS)/finish
+	@$(call run,finish,$(OPENROAD) flow/finish.tcl)
+
+# Stream the GDS with the platform's layer map, the fakerams left as black boxes
+gds: $(GDS)
+$(GDS): $(FINAL) $(KEYS)/gds
+	@$(call run,gds,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/final/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(BUILD)/final && \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bannu_gpm -rd in_def=$(BUILD)/final/bannu_gpm.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(GDS) -rd tech_file=$(BUILD)/final/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+# Write the feed points of the parent's bumps for the drop analysis
+bumps: $(FLOORPLAN)
+	BUMP_DB=$(FLOORPLAN) BUMP_OUT=signoff/bannu_gpm.bumps.toml openroad -no_init -exit scripts/bump_sources.tcl
 
 # Hold the placed design to the floorplan and scan targets
 # With CHECK_FAULTS=tests/cases/floorplan_faults.tcl the check first breaks the design in memory, and must then fail.
@@ -75,6 +138,14 @@ model:
 # Run the bench through the sign-off command
 bench:
 	signoff run signoff/bannu_gpm.toml --only design,bench --out build/signoff/bench
+
+# Rebuild from the RTL to GDS, then run the sign-off command and the own checks
+signoff: $(GDS)
+	@mkdir -p build/signoff; \
+	signoff run signoff/bannu_gpm.toml --out build/signoff/bannu_gpm 2>&1 | tee build/signoff/bannu_gpm.log; \
+	$(MAKE) --no-print-directory own-checks 2>&1 | tee build/signoff/own.log; \
+	{ tail -1 build/signoff/bannu_gpm.log; tail -1 build/signoff/own.log; } | tee build/signoff/summary.txt; \
+	grep -q "SIGNOFF PASS" build/signoff/summary.txt && grep -q "own: .* 0 failed" build/signoff/summary.txt
 
 clean:
 	rm -rf $(BUILD)

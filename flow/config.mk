@@ -19,6 +19,8 @@ cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
 SLOW_LIBS := $(call cell_libs,LVT,SS) $(call cell_libs,SLVT,SS) $(MACRO_LIBS)
 FAST_LIBS := $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF) $(MACRO_LIBS)
 
+# Threads
+# Runs repeat exactly only at the same thread count.
 THREADS := 8
 
 # Synthesis
@@ -52,3 +54,25 @@ HOLD_MARGIN_PS  := 0
 REPAIR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 SIGNAL_LAYERS   := M2-M7
 CLOCK_LAYERS    := M4-M7
+
+# Clock tree
+CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_SL
+CTS_BUFFERS          := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CTS_CLUSTER_SIZE     := 16
+CTS_CLUSTER_DIAMETER := 30
+CTS_AXI_DELAY_CELL   := BUFx4_ASAP7_75t_L
+CTS_AXI_STEP_PS      := 20
+HOLD_CELLS           := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# Routing
+ROUTE_ADJUSTMENT   := 0.25
+ANTENNA_ITERATIONS := 5
+ROUTE_END_ITER     := 64
+
+# Finish
+FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
+# Supply bumps
+# The parent's bump array, which feeds the M9 straps for the drop analysis.
+BUMP_PITCH := 40
+BUMP_PAD   := 16

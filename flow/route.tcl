@@ -1,0 +1,64 @@
+# BANNU-GPM global route
+
+set design_input build/bannu_gpm/cts.odb
+source flow/load.tcl
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+set block [ord::get_db_block]
+set report_dir build/bannu_gpm/reports
+
+foreach pattern $::env(REPAIR_DONT_USE) {
+  set_dont_use [get_lib_cells -quiet */$pattern]
+}
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+
+# Route globally
+pin_access
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "route: before repair, worst setup %.1f ps, worst hold %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Repair slew and capacitance on routed wires
+# Case analysis hides scan_en from repair, so it is freed for this step as at placement.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+
+# Repair setup, then hold
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_buffering
+set before [llength [$block getInsts]]
+foreach cell $::env(HOLD_CELLS) {
+  unset_dont_use [get_lib_cells */$cell]
+}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
+foreach cell $::env(HOLD_CELLS) {
+  set_dont_use [get_lib_cells */$cell]
+}
+puts "route: [expr {[llength [$block getInsts]] - $before}] cells added by repair"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+
+# Check antennas
+# The kit's technology LEF states no antenna rules, so repair has nothing to act on. The check still runs and is reported.
+repair_antennas -iterations $::env(ANTENNA_ITERATIONS)
+check_antennas -report_file $report_dir/route_antennas.txt
+check_placement -verbose
+global_connect
+
+# Save
+write_db build/bannu_gpm/route.odb
+puts "route: wrote build/bannu_gpm/route.odb"
+
+# Report timing
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > $report_dir/route_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -fields {fanout capacitance slew} > $report_dir/route_hold_paths.txt
+report_clock_skew > $report_dir/route_skew.txt
+puts [format "route: worst setup slack %.1f ps, total %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts [format "route: worst hold slack %.1f ps, total %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
