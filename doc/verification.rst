@@ -102,13 +102,140 @@ Case          Content
               only one template side (each edge in each partition, left
               only and then above only, 8 to 64 samples on each axis), and
               8 units 64 samples wide or tall with the left template
-``ramp``      24 units on the ramp picture, 8 shapes from 8 x 8 to
+``ramp``      26 units on the ramp picture, 8 shapes from 8 x 8 to
               64 x 64, a third of them with the left template only.
               Units 0 to 15 have the match 9 to 14 rows past the top or
               bottom edge of the search range, units 16 to 23 within 14
-              samples on both axes
+              samples on both axes. Units 24 and 25 are 8 x 64 with the
+              left template only, chosen so that clearing bit 3 of
+              template sample (x - 1, y + 62) moves a refined vector
 ``mask``      24 units with a table update during traffic. Units 0 to K - 1
               (K = 12) use modes 0 to 31 only. Units K to 23 use modes 32
               to 63, and their expected outputs use ``table_new.hex``. You
               must finish the update before unit K's command is offered.
 ============  ==============================================================
+
+Search time registers
+---------------------
+
+The ``workload`` run also checks SEARCH_MAX against the exact cycle in
+which each search ends, because a search that ends in the first cycle of
+a clear must stay counted. While commands wait, the queue of four units is
+full, and ``cmd_ready`` rises only in the cycle after the search takes a
+unit. The search of that unit ends SEARCH_LAST cycles after the rise. For
+units 1 to 43 the bench aims a SEARCH_MAX write so that its response
+(``axi_bvalid``) rises where the search is expected to end. It then reads
+SEARCH_LAST and SEARCH_MAX before the next search ends. SEARCH_MAX must
+hold the search time if the response rose in or before the cycle the
+search ended, and zero otherwise. The run fails unless at least one clear
+falls in the cycle a search ends. At the current RTL, 43 clears are
+judged and 4 of them fall in that cycle.
+
+The clears leave SEARCH_MAX with the last units only, so the figure
+``cu16_search_cycles`` is the larger of SEARCH_MAX at the end and every
+SEARCH_LAST reading.
+
+Coverage
+--------
+
+You measure coverage with
+``signoff run signoff/bannu_gpm.toml --only coverage``. It runs the twelve
+bench runs and counts the lines and branches of the RTL, each module
+once. The bars are 90% of lines and 90% of branches.
+
+==========  ======================  =========  ==============================
+Measure     Covered                 Bar        Commit
+==========  ======================  =========  ==============================
+Lines       1,814 of 1,814 (100%)   90%        6439ef2
+Branches    644 of 645 (99.8%)      90%        6439ef2
+==========  ======================  =========  ==============================
+
+The branch that is not reached is the saturation of an interpolated
+sample in ``gpm_interp`` (``prediction[j]`` above 32,767). It can be
+reached, but only at phase 8 on one axis and 7 to 9 on the other, where
+the reference is 1,023 where the vertical and horizontal taps have the
+same sign and 0 where their signs differ. Neither test picture has such a
+pattern.
+
+The points below are excluded in ``signoff/bannu_gpm.toml``, each with
+its reason there. No other code is excluded.
+
+===================  =================================  ===================================
+Module               Point                              Why it cannot be reached
+===================  =================================  ===================================
+``gpm_interp``       ``default`` arm of the state case  The state takes only its 3 codes.
+``gpm_template``     ``default`` arm of the step case   The step takes only its 7 codes.
+``gpm_search_best``  ``default`` arms of the two        The sequencer builds no job kind 3.
+                     ``sum_kind`` cases
+``gpm_search_seq``   partial tile in ``tile_columns``   At 32 lanes every tile is whole.
+``gpm_search_seq``   centre job without a second tile   At 32 lanes it always has one.
+``gpm_search_seq``   second left column tile            ``LEFT_TILES`` is 1 at 32 lanes.
+===================  =================================  ===================================
+
+Mutants
+-------
+
+You run the mutant check with
+``signoff run signoff/bannu_gpm.toml --only mutants``. It takes about seven
+minutes on four cores. Each mutant changes one bit of the RTL and must make
+some bench run fail or hang.
+
+==================  ============  =========  ==============================
+Draw                Caught        Bar        Commit
+==================  ============  =========  ==============================
+All modules         26 of 30      26         6439ef2
+Control logic       15 of 20      14         6439ef2
+==================  ============  =========  ==============================
+
+Every survivor of the draw has been worked through the RTL, and none can
+change an output that the interface document specifies.
+
+==================================  ==========================================
+Survivor                            Why no run can catch it
+==================================  ==========================================
+``reads_row_left[0]`` stuck at 0    The kept plan is used only for partition
+in ``gpm_search_seq``               1's first round, which starts at offset
+                                    (0, 0), so the bit is always 0.
+``round_hy[0]`` inverted while the  The value is replaced by the winner, or by
+read walker runs, in                0 at the partition switch, before the next
+``gpm_search_seq``                  round reads it.
+Bit 4 of ``write_second`` inverted  The extra write lands in a left template
+for above words, in                 slot that the left words overwrite before
+``gpm_search``                      any job reads it, or that no job reads.
+``ts_wdata[238]`` stuck at 1 at     Bits 11 to 15 of each template store slot
+the template store                  are written as zero and never read.
+``res_ready`` inverted in the       The interpolator takes each result before
+search's result load                the next one is finished, because the
+                                    search of a partition waits for the
+                                    interpolator to release the group.
+``srch_ptr != fetch_ptr`` and       A unit's template and partition 0 window
+``srch_ptr != tpl_ptr`` stuck at 1  are ready only after the fetch and the
+in ``gpm_cmd``                      template unit have taken it, which the
+                                    search's ready already requires.
+Slot 1 written for                  Word 0 also lands in slot 1, and word 1
+``write_first == 0`` in             overwrites it before use, or slot 1 is not
+``gpm_search_template``             read for units narrower than 32.
+``tpl_req_data`` loaded every       ``tpl_req_data`` changes only while
+cycle in ``gpm_template``           ``tpl_req_valid`` is low, where the
+                                    interface leaves it free.
+==================================  ==========================================
+
+Bench faults
+------------
+
+Two RTL faults in ``tests/cases/bench_faults/`` show that the checks
+added for the mutant draw work. You apply one to a copy of the checkout,
+for example ``git archive HEAD | tar -x -C /tmp/fault``, then
+``patch -p1 < tests/cases/bench_faults/NAME.patch`` and
+``signoff run signoff/bannu_gpm.toml --only bench --out /tmp/fault/out``
+in that copy.
+
+=============================  ============================================
+Patch                          Run that must fail
+=============================  ============================================
+``search_max_first_cycle``     ``test=workload``: the clear acts in both of
+                               its cycles and loses a search that ends in
+                               the first
+``left_template_bit``          ``test=random,case=ramp``: bit 3 of left
+                               template sample (x - 1, y + 62) reads 0
+=============================  ============================================
