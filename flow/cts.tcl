@@ -24,6 +24,68 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_clocks] SRAM clock pins taken off"
 
+# Split each large clock gate by region
+# The gates' subtrees set the longest insertion, since every free branch is delayed to match them. A gate that clocks more than ICG_GROUP flops is copied, one copy for each region of its flops found by halving the spread, so that each copy sits among its flops with a shallow subtree.
+proc halve {iterms count} {
+  if {$count <= 1 || [llength $iterms] < 2} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $iterms]
+  set middle [expr {[llength $sorted] / 2}]
+  return [concat [halve [lrange $sorted 0 $middle-1] [expr {$count / 2}]] [halve [lrange $sorted $middle end] [expr {$count / 2}]]]
+}
+set copies 0
+foreach gate [$block getInsts] {
+  if {![regexp {^ICGx} [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $sinks] <= $::env(ICG_GROUP)} continue
+  set count 1
+  while {[llength $sinks] > $count * $::env(ICG_GROUP)} {
+    set count [expr {$count * 2}]
+  }
+  set index 0
+  foreach region [halve $sinks $count] {
+    set x 0
+    set y 0
+    foreach iterm $region {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+    }
+    set x [expr {$x / [llength $region]}]
+    set y [expr {$y / [llength $region]}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach iterm $region {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr index
+  }
+  puts "cts: [$gate getName] clocks [llength $sinks] flops, split into $count"
+}
+puts "cts: $copies clock gate copies"
+global_connect
+detailed_placement
+
 # Build both trees from the south pins
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
@@ -62,8 +124,8 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-# Hang each SRAM on a buffer of its own beside the nearest leaf buffer
-# The new buffer copies the leaf buffer and shares its input net, so the SRAM is clocked at the level of that leaf's flops.
+# Hang each SRAM on a strong buffer beside the nearest leaf buffer, one level up
+# An SRAM clock pin loads 25 fF and sits up to 90 um from the nearest leaf. A copy of the leaf on the leaf's own input net arrived 60 to 70 ps after the leaf's flops on a trial, so the new buffer is driven from the input net of the leaf's driver instead, which saves one buffer level.
 set hung 0
 dict for {sram net} $sram_clocks {
   set leaves [leaf_buffers $net]
@@ -84,16 +146,20 @@ dict for {sram net} $sram_clocks {
     }
   }
   set input_net [[$best findITerm A] getNet]
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set input_net [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
   set name "sram_clkbuf_$hung"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] $name]
   [$buffer findITerm A] connect $input_net
   set out_net [odb::dbNet_create $block "sram_clk_$hung"]
   $out_net setSigType CLOCK
   [$buffer findITerm Y] connect $out_net
   [$sram findITerm clk] connect $out_net
-  set macro_box [$sram getBBox]
-  set x [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - 2 * $dbu : [$macro_box xMax] + $dbu}]
-  $buffer setLocation $x $pin_y
+  lassign [$best getLocation] x y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s hung on %s beside %s, %.1f um away" [$sram getName] $name [$best getName] [expr {double($best_distance) / $dbu}]]
   incr hung
@@ -102,7 +168,7 @@ global_connect
 detailed_placement
 
 # Balance axi_clk to clk
-# The AXI tree is small, so it arrives early. Delay buffers at its root bring its mean arrival to within the balance limit of the core tree's, at the slow corner.
+# The AXI tree is small, so it arrives early. Delay buffers at its root bring its mean arrival to within the balance limit of the core tree's, at the slow corner. Each new buffer goes next to the port, ahead of the last one, and is the port net's only load.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -117,8 +183,7 @@ while 1 {
   if {$gap < $::env(CTS_AXI_STEP_PS) / 2.0 || $delays >= 20} break
   set name "axi_clk_delay_$delays"
   insert_buffer -buffer_cell $::env(CTS_AXI_DELAY_CELL) -net [get_nets [$axi_root getName]] -buffer_name $name -net_name $name
-  set axi_root [$block findNet $name]
-  set buffer [$block findInst $name]
+  set buffer [[lindex [$axi_root getITerms] 0] getInst]
   $buffer setLocation [expr {[$axi_pin_box xMin] + ($delays % 4) * $dbu}] [expr {[[$block getCoreArea] yMin] + (2 + $delays / 4) * 270}]
   $buffer setPlacementStatus PLACED
   detailed_placement
