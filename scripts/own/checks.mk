@@ -87,7 +87,7 @@ own_fault_scan_shift_sim     = OWN_FINAL_NETLIST=$(OWN_FAULT_OUT)/scan_broken.v
 own_fault_four_state_reset   = "OWN_RTL=$(addprefix $(OWN_FAULT_OUT)/rtl/,$(notdir $(OWN_RTL)))"
 
 # Run every check on its bad input, and fail unless each of them fails there
-# A check that fails for want of its normal inputs proves nothing, so those must exist first.
+# A check that fails for want of a file, or stops before its figures, proves nothing, so those runs count as missed.
 own-faults:
 	@for file in $(OWN_FLOORPLAN_ODB) $(OWN_FINAL_ODB) $(OWN_FINAL_NETLIST) $(OWN_SPEF); do \
 	  if [ ! -f $$file ]; then echo "own-faults: FAIL, $$file is missing"; exit 1; fi; \
@@ -95,14 +95,15 @@ own-faults:
 	@mkdir -p $(OWN_FAULT_OUT)/rtl
 	@cp $(OWN_RTL) $(OWN_FAULT_OUT)/rtl/
 	@sed -i -f $(OWN_CASES)/four_state_reset_fault.sed $(OWN_FAULT_OUT)/rtl/gpm_axi.sv
-	@! cmp -s rtl/gpm_axi.sv $(OWN_FAULT_OUT)/rtl/gpm_axi.sv || { echo "own-faults: FAIL, the RTL fault changed nothing"; exit 1; }
+	@! cmp -s $(filter %/gpm_axi.sv,$(OWN_RTL)) $(OWN_FAULT_OUT)/rtl/gpm_axi.sv || { echo "own-faults: FAIL, the RTL fault changed nothing"; exit 1; }
 	@python3 $(OWN_CASES)/scan_chain_fault.py $(OWN_FINAL_NETLIST) $(OWN_FAULT_OUT)/scan_broken.v
 	@caught=0; missed=""; \
 	$(foreach check,$(OWN_CHECKS), \
 	  rm -f $(OWN_FAULT_OUT)/results/$(check).txt; \
-	  echo 'own-faults: $(check) with $(own_fault_$(check))'; \
+	  echo 'own-faults: $(check) on its bad input'; \
 	  if $(OWN_MAKE) own-$(check) OWN_OUT=$(OWN_FAULT_OUT) $(own_fault_$(check)); then status=0; else status=1; fi; \
-	  if [ $$status -ne 0 ] && grep -q "^$(check)  *FAIL " $(OWN_FAULT_OUT)/results/$(check).txt 2>/dev/null; then \
+	  if [ $$status -ne 0 ] && grep "^$(check)  *FAIL " $(OWN_FAULT_OUT)/results/$(check).txt 2>/dev/null | \
+	    grep -qv -e "is missing" -e "no figures" -e "did not"; then \
 	    caught=$$((caught + 1)); else missed="$$missed $(check)"; fi; ) \
 	echo "own-faults: $$caught of $(words $(OWN_CHECKS)) checks failed on their bad input"; \
 	if [ -n "$$missed" ]; then echo "own-faults: FAIL, not failed on a bad input:$$missed"; exit 1; fi; \

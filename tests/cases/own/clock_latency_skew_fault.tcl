@@ -1,6 +1,6 @@
 # Clock check faults
 
-# Slow one clk buffer that drives flops by 150 ps
+# Give one clk buffer that drives flops a delay of 400 ps
 set driver ""
 foreach pin [all_registers -clock clk -clock_pins] {
   set net [get_nets -of_objects $pin]
@@ -10,5 +10,5 @@ foreach pin [all_registers -clock clk -clock_pins] {
   }
 }
 set buffer [get_cells -of_objects $driver]
-set_annotated_delay -cell -from [get_pins -of_objects $buffer -filter "direction == input"] -to $driver 150
-puts "fault: [get_full_name $buffer] delayed by 150 ps"
+set_assigned_delay -cell -from [get_pins -of_objects $buffer -filter "direction == input"] -to $driver 400
+puts "fault: [get_full_name $buffer] given 400 ps"
