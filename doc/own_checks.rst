@@ -100,23 +100,28 @@ flop lies on exactly one chain, that chains 0 to 7 are clocked by ``clk``
 and chain 8 by ``axi_clk`` alone, and that the SE pin of every scan flop
 and clock gate is driven from ``scan_en``.
 
-Icarus then simulates the netlist in shift mode, with the kit's cell
-models renamed for the LVT and SLVT flavours and the macro models in
-``tb/models/``. As in the shift constraints, ``scan_en`` is held at 1 and
+Icarus then simulates the netlist in shift mode, with the macro models in
+``tb/models/`` and the kit's behavioural cell models. The kit gives these
+for its RVT cells only, so ``scripts/own/cell_models.sh`` writes renamed
+copies for the LVT and SLVT cells into ``build/own/cells/``, since the
+function does not depend on the threshold voltage. As in the shift constraints, ``scan_en`` is held at 1 and
 both clocks run on one 10 ns waveform. The resets are held released and
 every functional input at 0. Each chain gets a 128-bit random marker
 followed by zeros. The check finds the cycle and polarity at which each
 marker leaves its chain and fails unless they equal the traced length and
 inversion, and unless every later bit is right. Each flop output has 10 ps
 of delay in the models, so that a flop on a deep clock branch cannot take
-data that a flop on a shallow branch has already updated.
+data that a flop on a shallow branch has already updated. The run covers
+shift only. Capture and the patterns themselves are left to test
+generation.
 
 Four-state reset
 ~~~~~~~~~~~~~~~~
 
 ``four_state_reset`` runs a short Icarus simulation twice: on the RTL, as
 elaborated by Yosys into plain Verilog, and on the final netlist with the
-kit's cell models. Every register starts unknown. Both resets are held low
+kit's cell models. The clock gate cell that the RTL instantiates takes the
+same kit model in both views. Every register starts unknown. Both resets are held low
 from time 0 for their minimum lengths (8 ``clk`` cycles for ``rst_n``, 4
 ``axi_clk`` cycles for ``axi_rst_n``) and then released together, with
 every other input at 0. From the release on, for 32 ``clk`` cycles, the
