@@ -23,12 +23,14 @@ OWN_CLOCK_INSERTION_PS := 350
 OWN_CLOCK_SKEW_PS      := 80
 OWN_CLOCK_BALANCE_PS   := 20
 
+# Checks and tools
+OWN_CHECKS    := clock_latency_skew utilization_aspect slvt_share scan_shift_sim four_state_reset
+OWN_OPENROAD  := openroad -threads 4 -no_init -exit
+OWN_MAKE       = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
 # Bad inputs
-OWN_FAULT_OUT        ?= $(OWN_OUT)/faults
-OWN_CASES            := tests/cases/own
-OWN_CHECKS           := clock_latency_skew utilization_aspect slvt_share scan_shift_sim four_state_reset
-OWN_OPENROAD         := openroad -threads 4 -no_init -exit
-OWN_MAKE              = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+OWN_FAULT_OUT ?= $(OWN_OUT)/faults
+OWN_CASES     := tests/cases/own
 
 export OWN_OUT OWN_FLOORPLAN_ODB OWN_FINAL_ODB OWN_FINAL_NETLIST OWN_SPEF OWN_SDC OWN_FAULT OWN_CORNERS
 export OWN_LIBS_slow OWN_LIBS_fast OWN_LIBS_typical OWN_CLOCK_INSERTION_PS OWN_CLOCK_SKEW_PS OWN_CLOCK_BALANCE_PS
