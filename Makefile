@@ -110,7 +110,7 @@ check: $(PLACE)
 	@$(call run,check,$(OPENROAD) scripts/check_floorplan.tcl)
 
 ci-function:
-	signoff run signoff/bannu_gpm.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+	signoff run signoff/bannu_gpm.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 ci-early: $(PLACE)
 	signoff run signoff/bannu_gpm.toml --early $(PLACE) --out build/signoff/ci_early

@@ -480,6 +480,68 @@ The die is 358.5 x 256.2 um (1.40 : 1) with a core of 348.5 x 246.2 um,
 from 28,241 um2 of macros and the synthesized cell area at 52.1% starting
 utilisation (run C of the trial placements).
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands at commit 02367ec, the last commit that
+changed ``rtl/``. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason. The
+bench and coverage bars are held in CI from the freeze on.
+
+Clock trees
+~~~~~~~~~~~
+
+Both trees start at their south pins, which sit at the middle of the bank
+columns. The tree builder uses SLVT buffers (``BUFx4`` to ``BUFx16f``)
+with clusters of at most 16 flops within 30 um, and clock wires are
+estimated on M5. SLVT buffers are used in the tree, although LVT is the
+primary flavour, because the LVT tree was longer than the insertion limit
+allows.
+
+The tree builder gives clock gates a tree of their own and delays the free
+branches to match the gated ones, so the gates with the largest subtrees
+set the insertion delay. Every gate that clocks more than 128 flops is
+therefore copied before the tree is built, one copy for each region of
+its flops, so that each copy sits among its flops. The copies share the
+gate's clock, enable and test enable.
+
+The SRAM clock pins are taken off the tree before it is built, because the
+tree builder would give the macros a tree of their own. Each SRAM is then
+clocked by a ``BUFx16f`` of its own beside the nearest leaf buffer, driven
+one level above that leaf, which makes up for the pin's 25 fF load and
+the wire to it. Delay buffers at the ``axi_clk`` port bring that tree's
+mean arrival to within 10 ps of the ``clk`` tree's at the slow corner.
+
+=====================================  ==========
+Target                                 Limit
+=====================================  ==========
+Insertion delay, ``clk`` and            350 ps
+``axi_clk``, every corner
+Skew over every register and SRAM      80 ps
+clock pin of ``clk``, every corner
+Mean ``axi_clk`` arrival against       20 ps
+``clk``, every corner
+=====================================  ==========
+
+The SRAM inputs need 50 ps of hold, which hold cells supply. Hold repair
+may use the ``HB1xp67`` to ``HB4xp67`` delay cells, which are barred from
+every other repair.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+M1 and M2 followpins carry the rails, and 1.2 um M9 straps on an 8 um
+pitch, VDD and VSS alternating, cross them. The M9 straps are the block's
+supply pins. Each SRAM is covered by 1.6 um M8 straps on a 20 um pitch that
+reach its M4 supply pins. M3 to M7 carry no straps.
+
+The parent feeds the block from its bump array, which lies on a 40 um
+square grid centred on the die, VDD and VSS alternating like a
+checkerboard. Each bump has a 16 um pad that joins the M9 straps of its
+own rail beneath it. The static drop is judged with the grid fed only at
+those points, never along whole straps, and must stay within 3% of the
+supply on each rail.
+
 Modes
 -----
 

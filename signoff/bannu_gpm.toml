@@ -1,6 +1,9 @@
 include = ["signoff/bannu_gpm.limits.toml", "signoff/bannu_gpm.bumps.toml"]
 design = "design.json"
 
+# A flat run of 140,000 cells needs longer than the tools' default time-outs.
+patience = 3
+
 # clk and axi_clk come from one source with rising edges aligned.
 related_clocks = [["clk", "axi_clk"]]
 
