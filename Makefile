@@ -45,7 +45,7 @@ $(KEYS)/route: FORCE
 $(KEYS)/droute: FORCE
 	@$(call key,droute,$(COMMON)|Placement|Routing|Finish,flow/droute.tcl flow/load.tcl)
 $(KEYS)/finish: FORCE
-	@$(call key,finish,$(COMMON)|Placement,flow/finish.tcl flow/load.tcl $(SDC))
+	@$(call key,finish,$(COMMON)|Floorplan|Placement|Finish,flow/finish.tcl flow/load.tcl $(SDC))
 $(KEYS)/gds: FORCE
 	@$(call key,gds,Kit views|,Makefile)
 FORCE:
@@ -54,7 +54,7 @@ FORCE:
 run = mkdir -p $(LOGS) && start=$$(date +%s) && $(2) 2>&1 | tee $(LOGS)/$(1).log && \
       echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log
 
-.PHONY: all synth floorplan scan place cts route droute finish gds bumps check ci ci-function ci-early cases model bench signoff clean
+.PHONY: all synth floorplan scan place cts route droute finish gds picture bumps check ci ci-function ci-early cases model bench signoff clean
 
 all: gds
 
@@ -99,6 +99,10 @@ $(GDS): $(FINAL) $(KEYS)/gds
 	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bannu_gpm -rd in_def=$(BUILD)/final/bannu_gpm.def \
 	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(GDS) -rd tech_file=$(BUILD)/final/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+# Draw the routed layout for the record
+picture: $(GDS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(GDS) $(PLATFORM_DIR)/KLayout/asap7.lyp runs/bannu_gpm_route.png
 
 # Write the feed points of the parent's bumps for the drop analysis
 bumps: $(FLOORPLAN)

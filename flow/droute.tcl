@@ -13,12 +13,9 @@ global_connect
 check_placement -verbose
 
 # Route in detail
-regexp {^(M\d+)-(M\d+)$} $::env(SIGNAL_LAYERS) -> bottom top
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
   -output_maze $report_dir/route_maze.log \
-  -bottom_routing_layer $bottom \
-  -top_routing_layer $top \
   -droute_end_iter $::env(ROUTE_END_ITER) \
   -drc_report_iter_step 5 \
   -verbose 1

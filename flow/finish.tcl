@@ -18,7 +18,7 @@ global_connect
 # They are written ahead of extraction, which drops the router's patches.
 write_db $final_dir/bannu_gpm.odb
 write_def $final_dir/bannu_gpm.def
-write_verilog $final_dir/bannu_gpm.v
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $final_dir/bannu_gpm.v
 puts "finish: wrote $final_dir/bannu_gpm.odb, .def and .v"
 
 # Extract parasitics

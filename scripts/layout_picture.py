@@ -1,0 +1,33 @@
+"""Layout picture."""
+
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# Usage: layout_picture.py GDS LYP PNG [WIDTH]
+gds, layer_properties, png = sys.argv[1:4]
+width = int(sys.argv[4]) if len(sys.argv) > 4 else 1600
+
+# Load the layout with the platform's colours
+print(f"picture: loading {gds}")
+view = lay.LayoutView()
+view.load_layout(gds, True)
+view.load_layer_props(layer_properties)
+view.max_hier()
+view.zoom_fit()
+
+# Hide fill and the supply straps above M7, which would cover the cells
+hidden = 0
+for layer in view.each_layer():
+    if layer.source_layer in (80, 81, 89, 90, 91):
+        layer.visible = False
+        hidden += 1
+print(f"picture: {hidden} layers hidden")
+
+# Render
+cell = view.active_cellview().cell
+box = cell.dbbox()
+height = int(width * box.height() / box.width())
+view.save_image(png, width, height)
+print(f"picture: wrote {png}, {width} x {height}")
