@@ -43,7 +43,7 @@ $(KEYS)/cts: FORCE
 $(KEYS)/route: FORCE
 	@$(call key,route,$(COMMON)|Placement|Clock tree|Routing,flow/route.tcl flow/load.tcl $(SDC))
 $(KEYS)/droute: FORCE
-	@$(call key,droute,$(COMMON)|Placement|Routing|Finish,flow/droute.tcl flow/load.tcl)
+	@$(call key,droute,$(COMMON)|Placement|Detailed routing|Finish,flow/droute.tcl flow/load.tcl)
 $(KEYS)/finish: FORCE
 	@$(call key,finish,$(COMMON)|Floorplan|Placement|Finish,flow/finish.tcl flow/load.tcl $(SDC))
 $(KEYS)/gds: FORCE

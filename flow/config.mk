@@ -69,7 +69,10 @@ HOLD_CELLS           := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 # Routing
 ROUTE_ADJUSTMENT   := 0.25
 ANTENNA_ITERATIONS := 5
-ROUTE_END_ITER     := 64
+
+# Detailed routing
+# The first pass stops after the router's first iteration, which took 39 minutes and left 54,839 violations, so that every check gets a first figure. A full run needs several more iterations at that pace.
+ROUTE_END_ITER := 1
 
 # Finish
 # Rows of SLVT cells need SLVT fill, which the filler refuses to mix (DPL-0050).
