@@ -71,7 +71,7 @@ ROUTE_ADJUSTMENT   := 0.25
 ANTENNA_ITERATIONS := 5
 
 # Detailed routing
-# The first pass stops after the router's first iteration, which took 39 minutes and left 54,839 violations, so that every check gets a first figure. A full run needs several more iterations at that pace.
+# The first pass stops after the router's iterations 0 and 1, so that every check gets a first figure. Iteration 0 took 39 minutes and left 54,839 violations, and a full run needs several more at that pace.
 ROUTE_END_ITER := 1
 
 # Finish

@@ -17,10 +17,10 @@ view.load_layer_props(layer_properties)
 view.max_hier()
 view.zoom_fit()
 
-# Hide fill and the supply straps above M7, which would cover the cells
+# Show the routing layers M2 to M7 only, since the wells, implants and supply straps cover everything
 hidden = 0
 for layer in view.each_layer():
-    if layer.source_layer in (80, 81, 89, 90, 91):
+    if not 20 <= layer.source_layer <= 70:
         layer.visible = False
         hidden += 1
 print(f"picture: {hidden} layers hidden")
