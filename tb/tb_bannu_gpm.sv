@@ -639,6 +639,7 @@ module tb_bannu_gpm;
   end
 
   // prediction sink
+  // Beats count only once the monitors are on, since a netlist started from random state can show a valid beat before reset has acted.
   int pred_stall = 0;
 
   always @(posedge clk) begin : prediction_sink
@@ -649,7 +650,7 @@ module tb_bannu_gpm;
     if (restart_strobe) begin
       pred_index <= pred_start[restart_unit];
       pred_unit <= restart_unit;
-    end else if (pred_valid && pred_ready) begin
+    end else if (monitor_on && pred_valid && pred_ready) begin
       last_progress <= cycle;
       actual = {pred_last, pred_data};
       if (pred_index >= pred_count) begin
@@ -702,7 +703,7 @@ module tb_bannu_gpm;
     if (restart_strobe) begin
       mv_index <= 2 * restart_unit;
       mv_unit <= restart_unit;
-    end else if (mv_valid && mv_ready) begin
+    end else if (monitor_on && mv_valid && mv_ready) begin
       last_progress <= cycle;
       actual = {mv_last, mv_data};
       if (mv_index >= mv_count) begin
