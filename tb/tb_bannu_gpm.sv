@@ -479,7 +479,7 @@ module tb_bannu_gpm;
     end
 
     // check and queue a new request
-    if (ref_req_valid && ref_req_ready) begin
+    if (monitor_on && ref_req_valid && ref_req_ready) begin
       last_progress <= cycle;
       if (ref_req_index >= 2 * unit_count) begin
         report_error($sformatf("window request %h beyond the case's %0d requests", ref_req_data, 2 * unit_count));
@@ -577,7 +577,7 @@ module tb_bannu_gpm;
     end
 
     // check and queue a new request
-    if (tpl_req_valid && tpl_req_ready) begin
+    if (monitor_on && tpl_req_valid && tpl_req_ready) begin
       last_progress <= cycle;
       if (tpl_req_index >= tpl_count) begin
         report_error($sformatf("template request %h beyond the case's %0d requests", tpl_req_data, tpl_count));
