@@ -6,21 +6,24 @@ slow corner at 925.9 ps, with ideal clocks before the tree. Records of the
 runs that decided something are in ``runs/trial_placement.rst`` and
 ``runs/clock_tree.rst``.
 
-===  =======  ==========  ========  =========  ======  ========  =====  ==========  ========================================
-Run  Commit   Stage       WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Cells       Note
-===  =======  ==========  ========  =========  ======  ========  =====  ==========  ========================================
-A    77118c0  placement   -74.9     -744.5     --      0         --     114,003     search step setup in one cycle
-B    b3adb6c  placement   +0.1      0.0        --      0         --     113,136     step map registered a cycle earlier
-C    02367ec  placement   +0.0      0.0        --      0         --     120,123     search shares reads within a round
-F    8124796  clock tree  -4.6      -4.7       -4.5    --        --     140,662     80 gate copies, 5,590 hold cells
-F    8124796  global rt.  -24.8     -245.4     -0.8    0         --     141,468     hold repair cost setup
-===  =======  ==========  ========  =========  ======  ========  =====  ==========  ========================================
+===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
+Run  Commit   Stage       WNS (ps)  TNS (ps)  Hold   Overflow  DRC     Cells    Note
+===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
+A    77118c0  placement   -74.9     -744.5    --     0         --      114,003  search step setup in one cycle
+B    b3adb6c  placement   +0.1      0.0       --     0         --      113,136  step map registered a cycle earlier
+C    02367ec  placement   +0.0      0.0       --     0         --      120,123  search shares reads within a round
+F    8124796  clock tree  -4.6      -4.7      -4.5   --        --      140,662  80 gate copies, 5,590 hold cells
+F    8124796  global rt.  -24.8     -245.4    -0.8   0         --      141,468  hold repair cost setup
+F    8462da4  sign-off    -20.4     -257.3    -13.2  --        11,818  141,468  router stopped after two iterations
+===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
 
 Run F's clock tree stage repaired setup from -174.7 ps (clock gate
 enables, whose gates are clocked early) to -4.6 ps, then hold. At global
 route, 18.1% of the routing resources were used; repair took setup from
 -58.1 to -3.5 ps and hold from -23.0 to -0.8 ps, and the hold cells then
-cost setup 21 ps. Overflow is from a global route at the end of placement (11.4%
+cost setup 21 ps. Run F's sign-off row is ``signoff run`` on the
+extracted database at SS (setup) and FF (hold); its DRC column is the
+router's violation count. Overflow is from a global route at the end of placement (11.4%
 of the routing resources used in run B, 12.2% in run C). Cells are the
 placed instances, taps and repair buffers included. Area in run C is
 45,512 um2 of cells and macros, 53% of a 348.5 x 246.2 um core.
