@@ -170,37 +170,27 @@ scan_shift_sim         chain faults                          none
 four_state_reset       unknown control outputs after reset   none
 =====================  ====================================  ====================
 
-The latest figures come from the placed database
-``build/bannu_gpm/place.odb``, since the routed flow has not yet written a
-final database. The netlist was written from it by ``write_verilog``, and
-its SPEF by ``estimate_parasitics -placement -spef_file``, both in a
-session of their own. The placed database has no clock tree, so the clock
-figures on it only show the check failing before the tree is built. The
-clock figures of a trial tree came from a copy of the clock-tree script,
-stopped before timing repair, run on the same placed database, with
-placement parasitics rather than an extraction. Both are estimates and
-neither is a sign-off figure.
+The latest figures come from run F's final database
+(``build/bannu_gpm/final/``: the routed and filled database, its SPEF from
+``extract_parasitics`` and the netlist from ``write_verilog``), written by
+``make gds`` at commit 8462da4 and measured by ``make own-checks``. The
+route of run F is unfinished (11,818 router violations), so its
+extraction is an estimate of the finished one.
 
 ==================  ==============================================  ========  ==========================
 Check               Latest figures                                  Verdict   Views
 ==================  ==============================================  ========  ==========================
-clock_latency_skew  ``clk`` insertion 12,929 ps, skew 9,072 ps,     FAIL      placed database, no tree
-                    balance 5,653 ps, all at slow
-clock_latency_skew  ``clk`` insertion 461.2 ps, ``axi_clk``         FAIL      trial tree on the placed
-                    380.1 ps, ``clk`` skew 136.3 ps, balance        (trial)   database, placement
-                    5.5 ps, all at slow                                       parasitics
-utilization_aspect  starting 52.1%, aspect 1.399, placed 52.7%      PASS      floorplan and placed
+clock_latency_skew  ``clk`` insertion 383.4 ps, ``axi_clk``         FAIL      final database and SPEF
+                    312.2 ps, ``clk`` skew 96.1 ps, balance
+                    25.7 ps, all at slow
+utilization_aspect  starting 52.1%, aspect 1.399, final 54.4%       PASS      floorplan and final
                                                                               databases
-slvt_share          0.19% (226 of 120,123 cells)                    PASS      placed database
-scan_shift_sim      chains of 2,381 (seven), 2,380 and 141 flops,   PASS      placed netlist
+slvt_share          6.05% (7,856 of 129,787 cells)                  PASS      final database
+scan_shift_sim      chains of 2,381 (seven), 2,380 and 141 flops,   PASS      final netlist
                     all 19,188 scan flops chained, no faults
-four_state_reset    no unknown control output on the RTL or the     PASS      RTL, placed netlist
-                    netlist
+four_state_reset    no unknown control output of 17 on the RTL or   PASS      RTL, final netlist
+                    the netlist
 ==================  ==============================================  ========  ==========================
-
-On the trial tree the latest ``clk`` pin at the slow corner is the clock
-pin of an SRAM (``u_win_p0_s0_b2``), and the earliest is a flop of the
-interpolator's line buffer.
 
 A run of ``make own-checks`` takes about eight minutes on four threads:
 
