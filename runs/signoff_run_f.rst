@@ -3,7 +3,7 @@ Sign-off of run F
 
 ``signoff run signoff/bannu_gpm.toml --record`` (signoff 1.6d) judged run
 F's GDS and final database, both modes, in 39 minutes. The command ran at
-commit d2227e5 with the pending list of that time, so checks whose only
+commit 8462da4 with the pending list of that time, so checks whose only
 failure was a stale pending row are shown here as passed. ``runs/signoff.csv``
 holds the run's main figures and is written by ``--record``.
 
