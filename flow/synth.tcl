@@ -3,6 +3,9 @@
 yosys -import
 
 set out_dir build/bannu_gpm/synth
+if {[info exists ::env(SYNTH_OUT)]} {
+  set out_dir $::env(SYNTH_OUT)
+}
 file mkdir $out_dir
 set dont_use {}
 foreach cell $::env(SYNTH_DONT_USE) {
@@ -22,6 +25,20 @@ foreach lib [concat $::env(SYNTH_LIBS) $::env(MACRO_LIBS)] {
 set files [exec python3 -c {import json; print(" ".join(json.load(open("design.json"))["files"]))}]
 puts "synth: reading [llength $files] files from design.json"
 read_slang --keep-hierarchy --top bannu_gpm -D SYNTHESIS {*}$files
+
+# Swap in a search engine of another lane count
+# LANES is a parameter of gpm_search only, so it is elaborated once more as a top of its own
+# with the override and takes the place of u_search. The AXI lane register still reads 32.
+set lanes 32
+if {[info exists ::env(SYNTH_LANES)]} {
+  set lanes $::env(SYNTH_LANES)
+}
+if {$lanes != 32} {
+  puts "synth: search engine at $lanes lanes"
+  read_slang --keep-hierarchy --top gpm_search -G LANES=$lanes -D SYNTHESIS {*}$files
+  delete {gpm_search$bannu_gpm.u_search}
+  yosys rename gpm_search {gpm_search$bannu_gpm.u_search}
+}
 hierarchy -check -top bannu_gpm
 
 # Keep the top's units and every macro, merge wrappers and submodules into their parents
@@ -44,8 +61,10 @@ flatten
 opt_clean
 
 # Map generic logic
-synth -top bannu_gpm -booth -noabc -run :fine -extra-map $::env(ADDER_MAP)
-synth -top bannu_gpm -booth -noabc -run fine:check -extra-map $::env(ADDER_MAP)
+# FSM extraction stays off and no flop joins a memory read port, so every state machine keeps
+# the RTL's encoding and every register its RTL name for the comparison with the RTL.
+synth -top bannu_gpm -booth -noabc -nofsm -nordff -run :fine -extra-map $::env(ADDER_MAP)
+synth -top bannu_gpm -booth -noabc -nofsm -nordff -run fine:check -extra-map $::env(ADDER_MAP)
 
 # Name flops after the registers they hold
 yosys rename -wire t:*DFF*
@@ -69,7 +88,11 @@ foreach lib $::env(MACRO_LIBS) {
   lappend area_args -liberty $lib
 }
 tee -q -o $out_dir/stat_units.json stat -json {*}$area_args
-exec python3 scripts/cell_table.py $out_dir/stat_units.json runs/synth_cells.rst >@ stdout
+set table runs/synth_cells.rst
+if {[info exists ::env(SYNTH_TABLE)]} {
+  set table $::env(SYNTH_TABLE)
+}
+exec python3 scripts/cell_table.py $out_dir/stat_units.json $table >@ stdout
 
 # Flatten and finish the netlist
 setattr -mod -unset keep_hierarchy *

@@ -3,20 +3,51 @@ Synthesis cells by unit
 
 Cells are counted after mapping, before the units are flattened. The
 top's row holds the reset synchronisers, wrappers and glue at the top
-level. Area includes the macros.
+level. Area includes the macros. Every synthesis rewrites this table
+with scripts/cell_table.py and keeps the sections below it.
 
 =============  ======  ==========  ======
 Unit           Cells   Area (um2)  Macros
 =============  ======  ==========  ======
-bannu_gpm      118     42959.4     23
-gpm_axi        794     97.6        0
-gpm_bank_xbar  7276    832.9       0
+bannu_gpm      109     27677.1     23
+gpm_axi        802     100.4       0
+gpm_bank_xbar  7498    910.1       0
 gpm_blend      15317   1691.7      0
 gpm_cmd        2198    323.2       0
-gpm_fetch      2086    267.5       0
-gpm_interp     38660   4631.0      0
-gpm_search     48816   6989.9      0
+gpm_fetch      2022    260.4       0
+gpm_interp     39911   4748.6      0
+gpm_search     49216   7015.4      0
 gpm_status     499     58.8        0
-gpm_template   3210    389.7       0
-total          118974  58241.8     23
+gpm_template   3317    396.7       0
+total          120889  43182.3     23
 =============  ======  ==========  ======
+
+Lane count
+----------
+
+You can synthesize the search engine at another lane count with
+``SYNTH_LANES``. The script then elaborates ``gpm_search`` a second time
+with that ``LANES`` value and puts it in place of ``u_search``, while the
+rest of the design, including the AXI lane register, stays as it is. Give
+such a run its own folder and table, for example::
+
+    SYNTH_LANES=24 SYNTH_OUT=build/lanes24/synth \
+    SYNTH_TABLE=build/lanes24/synth_cells.rst yosys -c flow/synth.tcl
+
+with the settings of ``flow/config.mk`` in the environment, as make
+exports them. Both runs below used the present synthesis script.
+
+=====  ============  ============  ======  ============  ===========
+LANES  Search cells  Design cells  Flops   Cell area     Area with
+                                           (um2)         macros (um2)
+=====  ============  ============  ======  ============  ===========
+32     49,216        120,889       19,175  15,522.0      43,182.3
+24     59,594        131,267       21,583  16,911.3      44,571.6
+=====  ============  ============  ======  ============  ===========
+
+The 24-lane design is 10,378 cells (8.6%) and 1,389 um2 larger, not
+smaller. Every lane count other than 32 needs the 16-word search buffer,
+which adds 2,560 flops in its four banks, and the three-column tiles
+widen the sequencer's tile and column registers. The smaller lane array
+does not make up for either, so ``LANES`` stays at 32. Lane counts of 40
+and 48 were not synthesized. Flops are counted in the flat netlist.
