@@ -465,13 +465,28 @@ jobs can span nine reads.
 Size and LANES
 ~~~~~~~~~~~~~~
 
-The first syntheses of the whole design (``runs/synth_cells.rst``) hold
-about 113,000 cells with the first search engine and about 119,000 with the
-present one (48,816 cells in the search engine), against the plan's
-estimate of 50,000. The interpolator (39,897) and the search engine are
-the largest units, and the template register array alone is 5,632 flops.
-No ``LANES`` setting within 24 to 48 brings the design near 50,000, so
-``LANES`` stays at 32, which meets the throughput budget.
+Synthesis of the whole design at ``LANES`` = 32 gives 120,889 cells and
+15,522 um2 of cell area, against the plan's estimate of 50,000 cells. The
+search engine (49,216 cells) and the interpolator (39,911) are the largest
+units, and the template register array alone is 5,632 flops. The run
+record "Synthesis cells by unit" gives every unit.
+
+The search engine was synthesized once more at ``LANES`` = 24, by a
+parameter override with the rest of the design unchanged. The result is
+larger, not smaller:
+
+=====  ============  ============  ======  ===============
+LANES  Search cells  Design cells  Flops   Cell area (um2)
+=====  ============  ============  ======  ===============
+32     49,216        120,889       19,175  15,522.0
+24     59,594        131,267       21,583  16,911.3
+=====  ============  ============  ======  ===============
+
+Every lane count other than 32 takes the 16-word search buffer, which adds
+2,560 flops in its four banks, and the three-column tiles widen the
+sequencer's tile and column registers. The smaller lane array does not
+make up for either. ``LANES`` therefore stays at 32, which also meets the
+throughput budget. Lane counts of 40 and 48 have not been synthesized.
 
 Die
 ~~~
