@@ -22,24 +22,16 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the die for the starting utilisation and aspect ratio
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILISATION)}]
-set aspect $::env(CORE_ASPECT)
+# Take the frozen outline
+# The outline was sized once, from the first full synthesis, and is held fixed from RTL freeze on. Cells and macros only set the starting utilisation that is reported against it.
 set margin $::env(CORE_MARGIN)
-set b [expr {2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set row_height 0.270
-set site_width 0.054
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round(($core_area / $core_height) / $site_width) * $site_width}]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set core_left $margin
 set core_bottom $margin
-set core_right [expr {$core_left + $core_width}]
-set core_top [expr {$core_bottom + $core_height}]
-set die_width [expr {$core_right + $margin}]
-set die_height [expr {$core_top + $margin}]
-puts [format "floorplan: die %.1f x %.1f um, core %.1f x %.1f um" $die_width $die_height $core_width $core_height]
+set core_right [expr {$die_width - $margin}]
+set core_top [expr {$die_height - $margin}]
+puts [format "floorplan: die %.3f x %.3f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
 # Create rows and tracks
 initialize_floorplan -site $::env(SITE) \

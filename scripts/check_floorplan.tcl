@@ -23,11 +23,8 @@ proc fail {message} {
 
 # Settings
 puts "check: flow settings"
-if {$::env(CORE_UTILISATION) != 0.52} {
-  fail "CORE_UTILISATION is $::env(CORE_UTILISATION), not 0.52"
-}
-if {$::env(CORE_ASPECT) != 1.4} {
-  fail "CORE_ASPECT is $::env(CORE_ASPECT), not 1.4"
+if {$::env(DIE_WIDTH) * $::env(DIE_HEIGHT) > 91870.0} {
+  fail "DIE_WIDTH x DIE_HEIGHT is larger than the frozen outline of 91,870 um2"
 }
 if {$::env(SCAN_CORE_CHAINS) != 8} {
   fail "SCAN_CORE_CHAINS is $::env(SCAN_CORE_CHAINS), not 8"
@@ -47,6 +44,9 @@ set die_height [expr {double([$die dy]) / $dbu}]
 set aspect [expr {$die_width / $die_height}]
 if {abs($aspect - 1.4) > 0.05} {
   fail [format "die is %.1f x %.1f um, aspect %.2f instead of 1.4" $die_width $die_height $aspect]
+}
+if {$die_width * $die_height > 91870.0} {
+  fail [format "die is %.0f um2, over the frozen outline of 91,870 um2" [expr {$die_width * $die_height}]]
 }
 set property [odb::dbDoubleProperty_find $block starting_utilisation]
 if {$property eq "NULL"} {

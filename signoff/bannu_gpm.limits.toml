@@ -107,3 +107,9 @@ load_ff = 10.0
 figure = "cu16_cycles_at_32_lanes"
 value = "bench_cu16_cycles + bench_cu16_search_cycles * (bench_lanes / 32 - 1)"
 max = 288
+
+# Outline at RTL freeze: 358.5 x 256.2 um (1.40 : 1), from the synthesized
+# cell area and the macros at 52% starting utilisation.
+[[goal]]
+figure = "die_area_um2"
+max = 91870

@@ -26,3 +26,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Grow the die past the frozen outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect 0 0 [expr {[$die xMax] + 2000}] [$die yMax]]
