@@ -34,8 +34,9 @@ TIE_HIGH       := TIEHIx1_ASAP7_75t_L H
 PASS_BUFFER    := BUFx2_ASAP7_75t_L A Y
 
 # Floorplan
-CORE_UTILISATION := 0.52
-CORE_ASPECT      := 1.4
+# The outline is frozen at the size derived in the specification.
+DIE_WIDTH        := 358.516
+DIE_HEIGHT       := 256.240
 CORE_MARGIN      := 5.0
 CHANNEL_WIDTH    := 14.0
 MACRO_HALO       := 2.0
