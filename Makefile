@@ -37,7 +37,7 @@ $(KEYS)/floorplan: FORCE
 $(KEYS)/scan: FORCE
 	@$(call key,scan,$(COMMON)|Scan,flow/scan.tcl flow/load.tcl)
 $(KEYS)/place: FORCE
-	@$(call key,place,$(COMMON)|Scan|Placement,flow/place.tcl flow/load.tcl $(SDC))
+	@$(call key,place,$(COMMON)|Synthesis|Scan|Placement|Routing,flow/place.tcl flow/load.tcl $(SDC))
 $(KEYS)/cts: FORCE
 	@$(call key,cts,$(COMMON)|Placement|Clock tree,flow/cts.tcl flow/load.tcl $(SDC))
 $(KEYS)/route: FORCE

@@ -491,9 +491,14 @@ throughput budget. Lane counts of 40 and 48 have not been synthesized.
 Die
 ~~~
 
-The die is 358.5 x 256.2 um (1.40 : 1) with a core of 348.5 x 246.2 um,
-from 28,241 um2 of macros and the synthesized cell area at 52.1% starting
-utilisation (run C of the trial placements).
+The outline is frozen at RTL freeze at 358.516 x 256.240 um (91,866 um2,
+1.40 : 1), with a 5 um margin round the core. It was sized once from the
+first full synthesis: 28,241 um2 of macros and 16,385 um2 of cells, each
+flop counted at its scan twin's size, at 52% starting utilisation and an
+aspect ratio of 1.4. The floorplan takes the outline as fixed figures and
+only reports the starting utilisation against it, so a later synthesis can
+move that figure but never the outline. The floorplan check fails a die
+larger than 91,870 um2.
 
 RTL freeze
 ~~~~~~~~~~
@@ -545,17 +550,49 @@ every other repair.
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
-M1 and M2 followpins carry the rails, and 1.2 um M9 straps on an 8 um
-pitch, VDD and VSS alternating, cross them. The M9 straps are the block's
-supply pins. Each SRAM is covered by 1.6 um M8 straps on a 20 um pitch that
-reach its M4 supply pins. M3 to M7 carry no straps.
-
 The parent feeds the block from its bump array, which lies on a 40 um
 square grid centred on the die, VDD and VSS alternating like a
 checkerboard. Each bump has a 16 um pad that joins the M9 straps of its
-own rail beneath it. The static drop is judged with the grid fed only at
-those points, never along whole straps, and must stay within 3% of the
-supply on each rail.
+own rail beneath it, at the pad's centre line. The static drop is judged
+with the grid fed only at those points, never along whole straps, and must
+stay within 3% of the supply (21 mV) on each rail. The array gives each
+rail 48 bumps.
+
+The block draws about 157 mW, or 224 mA a rail at 0.7 V, of which the
+SRAMs take about 120 mW (power check of run F, an estimate on the SRAMs'
+typical views). That is 4.7 mA a bump on average, but the window banks
+draw 7.9 mA each from 16.7 um wide columns, and a bank column that no
+bump covers must be fed sideways. The grid is therefore a mesh on both
+power layers:
+
+========================  ======================================  ===================
+Layer                     Shapes                                  Each rail
+========================  ======================================  ===================
+M1, M2                    0.018 um followpins on every row        rails only
+M8                        0.22 um strips on every rail line,      0.98 ohm/sq across
+                          0.27 um apart, nets alternating, over
+                          rows and SRAMs alike
+M9                        0.96 um straps, 0.5 um apart, 2.92 um   1.22 ohm/sq along
+                          pitch a rail, nets alternating
+========================  ======================================  ===================
+
+M8 runs parallel to the rails, so each strip lies on a rail of its own
+net and never covers a rail of the other net. The rails join the M9
+straps through stacked vias two cuts wide at every crossing, which pass
+through the M8 strip of their net. Each SRAM's M4 supply pins join the M9
+straps over it through stacks four cuts wide. The stacks whose M8 landing
+would fall between strips or on the other net's strip are removed, about
+two thirds of them. Each window bank keeps over 100 stacks on VDD and each
+smaller SRAM over 50 (floorplan of this revision). M9
+straps stay under 1.0 um wide, which keeps their spacing rule at 0.5 um,
+and four cuts keep each stack's M7 landing under the 0.64 um width that
+the rules allow on M7. M3 to M7 carry no straps.
+
+A trial of this grid on run F's routed database, with that run's power,
+read 2.9% on VDD at the worst cell and 0.4% on average, against 54.7%
+with run F's own grid. That grid had M9 straps on an 8 um pitch and M8
+only over the SRAMs, so the bank columns outside a bump's pad were fed
+only along their own M9 straps.
 
 Modes
 -----

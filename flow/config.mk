@@ -43,13 +43,18 @@ MACRO_HALO       := 2.0
 SITE             := asap7sc7p5t
 TAP_CELL         := TAPCELL_ASAP7_75t_L
 TAP_DISTANCE     := 25
+M9_WIDTH         := 0.96
+M9_SPACING       := 0.5
+M9_PITCH         := 2.92
+M8_WIDTH         := 0.22
 
 # Scan
 SCAN_CORE_CHAINS := 8
 SCAN_BALANCE     := 0.10
 
 # Placement
-PLACE_DENSITY   := 0.60
+PLACE_DENSITY   := 0.45
+PLACE_PADDING   := 1
 SETUP_MARGIN_PS := 0
 HOLD_MARGIN_PS  := 0
 REPAIR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
@@ -68,12 +73,13 @@ CTS_AXI_STEP_PS      := 20
 HOLD_CELLS           := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Routing
-ROUTE_ADJUSTMENT   := 0.25
+# M2 and M3 carry the pin access of the densest logic, which a single adjustment left unseen until detailed routing.
+ROUTE_ADJUSTMENT   := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 ANTENNA_ITERATIONS := 5
 
 # Detailed routing
-# The first pass stops after the router's iterations 0 and 1, so that every check gets a first figure. Iteration 0 took 39 minutes and left 54,839 violations, and a full run needs several more at that pace.
-ROUTE_END_ITER := 1
+# The router runs its full count of iterations and stops early once it has no violation left.
+ROUTE_END_ITER := 64
 
 # Finish
 # Rows of SLVT cells need SLVT fill, which the filler refuses to mix (DPL-0050).

@@ -219,20 +219,88 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid: followpins and M9 straps, which are the block's supply pins
-# Rails run parallel to M8, so a core M8 strap would strand every rail of the other net beneath it. The rails are joined to the crossing M9 straps instead.
+# Rails reach the M9 straps through stacks two cuts wide, so that the stacks leave most M3 to M7 tracks to the router.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 2.8 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $::env(M9_WIDTH) -spacing $::env(M9_SPACING) -pitch $::env(M9_PITCH) -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
-# Cover each SRAM with M8 straps, and reach its M4 supply pins from the M9 straps over it
+# Reach each SRAM's M4 supply pins from the M9 straps over it
+# Four cuts keep each stack's M7 landing under the deck's 0.64 um width limit.
 define_pdn_grid -name sram -macro -cells $::env(MACROS) -voltage_domains CORE -halo [lrepeat 4 $::env(MACRO_HALO)]
-add_pdn_stripe -grid sram -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 2.0
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
-add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 pdngen
+
+# Find the net of each rail line from the M2 followpins
+set row_height 270
+set rail_nets {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M2"} continue
+      dict set rail_nets [expr {([$box yMin] + [$box yMax]) / 2}] $name
+    }
+  }
+}
+set first_line [lindex [lsort -integer [dict keys $rail_nets]] 0]
+set first_net [dict get $rail_nets $first_line]
+proc line_net {y} {
+  global first_line first_net row_height
+  if {(($y - $first_line) / $row_height) % 2 == 0} {
+    return $first_net
+  }
+  return [expr {$first_net eq "VDD" ? "VSS" : "VDD"}]
+}
+puts "floorplan: [dict size $rail_nets] rail lines, the first on $first_net"
+
+# Drop the SRAM stacks that would land between M8 strips or on the other net's strip
+# The M8 mesh lies on the row lattice across the SRAMs too, so only stacks whose M8 landing sits inside a strip of their own net are kept.
+set m8_half [expr {round($::env(M8_WIDTH) * $dbu / 2.0)}]
+set reach [expr {$m8_half - 20}]
+set macro_boxes [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set dropped 0
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    set doomed {}
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} continue
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set over_macro 0
+      foreach macro $macro_boxes {
+        if {$x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax]} {
+          set over_macro 1
+          break
+        }
+      }
+      if {!$over_macro} continue
+      set line [expr {$first_line + round(double($y - $first_line) / $row_height) * $row_height}]
+      if {[line_net $line] eq $name && abs($y - $line) <= $reach} continue
+      lappend doomed $box
+    }
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+      incr dropped
+    }
+  }
+}
+puts "floorplan: $dropped SRAM stack shapes dropped"
+
+# Lay the M8 mesh, one strip on every rail line across the whole core
+# The M9 straps alone leave SRAMs far from a bump fed only along their own straps. Strips on the row lattice join every M9 strap sideways, over rows and SRAMs alike, without covering a rail of the other net.
+set m8 [[ord::get_db_tech] findLayer M8]
+set core [$block getCoreArea]
+set strips {VDD 0 VSS 0}
+set mesh [dict create VDD [odb::dbSWire_create [$block findNet VDD] ROUTED] VSS [odb::dbSWire_create [$block findNet VSS] ROUTED]]
+set line [expr {$first_line - (($first_line - [$core yMin]) / $row_height) * $row_height}]
+for {} {$line <= [$core yMax]} {incr line $row_height} {
+  set name [line_net $line]
+  odb::dbSBox_create [dict get $mesh $name] $m8 [$core xMin] [expr {$line - $m8_half}] [$core xMax] [expr {$line + $m8_half}] STRIPE
+  dict incr strips $name
+}
+puts "floorplan: M8 strips $strips"
 
 # Save
 write_db build/bannu_gpm/floorplan.odb

@@ -15,7 +15,17 @@ foreach pattern $::env(REPAIR_DONT_USE) {
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Place globally, timing driven
+# One free site either side of each cell gives the router room to reach dense pins, and the lower density spreads the centre band into the free west region.
+set_placement_padding -global -left $::env(PLACE_PADDING) -right $::env(PLACE_PADDING)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# Give each constant load its own tie cell
+# Synthesis leaves one tie cell for all constant outputs, whose net then spans the die. Each load gets a tie cell beside it instead.
+foreach tie [list $::env(TIE_LOW) $::env(TIE_HIGH)] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
 
 # Find the flops behind each clock port, through clock gates and buffers
 proc clock_sinks {port} {
@@ -217,6 +227,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_buffering
 detailed_placement
+set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 
 # Stop on unconstrained endpoints
@@ -287,7 +298,10 @@ foreach inst [$block getInsts] {
 puts "place: cells by flavour $counts"
 
 # Estimate routing overflow
-global_route -allow_congestion -verbose
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/place_congestion.rpt
 puts [format "place: worst slack %.1f ps, total negative slack %.1f ps" $slack_ps $tns_ps]
 
 # Dump the placement for the picture

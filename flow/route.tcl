@@ -11,7 +11,9 @@ foreach pattern $::env(REPAIR_DONT_USE) {
   set_dont_use [get_lib_cells -quiet */$pattern]
 }
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_ADJUSTMENT)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route globally
 pin_access
