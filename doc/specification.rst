@@ -512,25 +512,42 @@ Clock trees
 ~~~~~~~~~~~
 
 Both trees start at their south pins, which sit at the middle of the bank
-columns. The tree builder uses SLVT buffers (``BUFx4`` to ``BUFx16f``)
-with clusters of at most 16 flops within 30 um, and clock wires are
-estimated on M5. SLVT buffers are used in the tree, although LVT is the
-primary flavour, because the LVT tree was longer than the insertion limit
-allows.
+columns. Clock buffers are SLVT (``BUFx4`` to ``BUFx24``), although LVT is
+the primary flavour, because the LVT tree was longer than the insertion
+limit allows. Clock wires are estimated on M5.
 
-The tree builder gives clock gates a tree of their own and delays the free
-branches to match the gated ones, so the gates with the largest subtrees
-set the insertion delay. Every gate that clocks more than 128 flops is
-therefore copied before the tree is built, one copy for each region of
-its flops, so that each copy sits among its flops. The copies share the
-gate's clock, enable and test enable.
+The ``clk`` tree is a placed trunk with the tree builder run below it.
+The flops of ``clk``, free or gated, are divided into 16 tap regions of
+about 1,190 flops each by halving their spread, four regions to a
+quadrant. A ``BUFx24`` at the pin drives a ``BUFx24`` at the middle of the
+flops, which drives one ``BUFx24`` for each quadrant, and each quadrant
+buffer drives the ``BUFx24`` taps of its four regions. Every trunk buffer
+after the first is placed at the flop nearest the centroid of the flops
+that it serves, so that none lands on an SRAM. The tree builder's wire
+repair adds a buffer halfway along each long trunk wire.
+
+Each clock gate is copied into every region that holds some of its flops,
+and each copy is placed among its own flops there. A tap drives one
+``BUFx16f`` for the free flops of its region and one ``BUFx16f`` for each
+group of at most 6 nearby gates, placed among them. The tree builder then builds a tree below
+each of those free-flop buffers and below each gate, with clusters of at
+most 16 flops within 30 um. No gate sits in a tree that the builder made,
+so the builder never delays free branches to match gated ones. Leaf
+buffers with a flop more than 20 um away are split, a copy of the buffer
+taking half of the flops, up to three times.
 
 The SRAM clock pins are taken off the tree before it is built, because the
-tree builder would give the macros a tree of their own. Each SRAM is then
-clocked by a ``BUFx16f`` of its own beside the nearest leaf buffer, driven
-one level above that leaf, which makes up for the pin's 25 fF load and
-the wire to it. Delay buffers at the ``axi_clk`` port bring that tree's
-mean arrival to within 10 ps of the ``clk`` tree's at the slow corner.
+tree builder would give the macros a tree of their own. Each SRAM is
+clocked by a ``BUFx16f`` at its pin, which drives the pin's 25 fF, fed by
+a ``BUFx16f`` at the nearest tap.
+
+The branches are then levelled at the slow corner. A branch is the free
+flops of a tap, the flops of one gate copy, or one SRAM. Each branch whose
+mean arrival is at least 30 ps earlier than the latest branch's gets LVT
+``BUFx4`` delay cells at its head, as many as fit in the gap, until no
+branch is that far behind. The ``axi_clk`` tree is built by the tree
+builder from its pin, and delay cells at the pin bring its mean arrival to
+within 15 ps of the ``clk`` tree's at the slow corner.
 
 =====================================  ==========
 Target                                 Limit

@@ -62,14 +62,20 @@ SIGNAL_LAYERS   := M2-M7
 CLOCK_LAYERS    := M4-M7
 
 # Clock tree
+CTS_TAPS             := 16
+CTS_TRUNK_BUFFER     := BUFx24_ASAP7_75t_SL
+CTS_TAP_BUFFER       := BUFx24_ASAP7_75t_SL
+CTS_FEED_BUFFER      := BUFx16f_ASAP7_75t_SL
+CTS_GATE_GROUP       := 6
 CTS_ROOT_BUFFER      := BUFx16f_ASAP7_75t_SL
 CTS_BUFFERS          := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CTS_CLUSTER_SIZE     := 16
 CTS_CLUSTER_DIAMETER := 30
-ICG_GROUP            := 128
+CTS_LEAF_REACH       := 20
 CTS_SRAM_BUFFER      := BUFx16f_ASAP7_75t_SL
-CTS_AXI_DELAY_CELL   := BUFx4_ASAP7_75t_L
-CTS_AXI_STEP_PS      := 20
+# The step is a little above the delay cell's delay at the slow corner, so that levelling never overshoots the latest branch.
+CTS_DELAY_CELL       := BUFx4_ASAP7_75t_L
+CTS_DELAY_STEP_PS    := 30
 HOLD_CELLS           := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Routing

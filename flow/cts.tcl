@@ -1,11 +1,20 @@
 # BANNU-GPM clock trees
 
-set design_input build/bannu_gpm/place.odb
+# Take paths from the environment, defaulting to the main build
+# A trial sets CTS_INPUT, CTS_OUTPUT and CTS_REPORTS to run the stage on a copy.
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+set design_input [setting CTS_INPUT build/bannu_gpm/place.odb]
+set design_output [setting CTS_OUTPUT build/bannu_gpm/cts.odb]
+set report_dir [setting CTS_REPORTS build/bannu_gpm/reports]
 source flow/load.tcl
 read_constraints constraints/func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report_dir build/bannu_gpm/reports
 file mkdir $report_dir
 
 foreach pattern $::env(REPAIR_DONT_USE) {
@@ -14,18 +23,16 @@ foreach pattern $::env(REPAIR_DONT_USE) {
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Take the SRAM clock pins off the tree
-# The tree builder gives macros a tree of their own, which on a trial clocked SRAMs far from their flops. Each SRAM is hung on the register tree after it is built.
-set sram_clocks {}
+# The tree builder gives macros a tree of their own, which on a trial clocked SRAMs far from their flops. Each SRAM gets a branch of its own from the trunk instead.
+set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  dict set sram_clocks $inst [$pin getNet]
-  $pin disconnect
+  [$inst findITerm clk] disconnect
+  lappend srams $inst
 }
-puts "cts: [dict size $sram_clocks] SRAM clock pins taken off"
+puts "cts: [llength $srams] SRAM clock pins taken off"
 
-# Split each large clock gate by region
-# The gates' subtrees set the longest insertion, since every free branch is delayed to match them. A gate that clocks more than ICG_GROUP flops is copied, one copy for each region of its flops found by halving the spread, so that each copy sits among its flops with a shallow subtree.
+# Split a list of pins into balanced regions by halving their spread
 proc halve {iterms count} {
   if {$count <= 1 || [llength $iterms] < 2} {
     return [list $iterms]
@@ -39,55 +46,196 @@ proc halve {iterms count} {
   set middle [expr {[llength $sorted] / 2}]
   return [concat [halve [lrange $sorted 0 $middle-1] [expr {$count / 2}]] [halve [lrange $sorted $middle end] [expr {$count / 2}]]]
 }
-set copies 0
-foreach gate [$block getInsts] {
-  if {![regexp {^ICGx} [[$gate getMaster] getName]]} continue
-  set gated [[$gate findITerm GCLK] getNet]
-  set sinks [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $sinks] <= $::env(ICG_GROUP)} continue
-  set count 1
-  while {[llength $sinks] > $count * $::env(ICG_GROUP)} {
-    set count [expr {$count * 2}]
+
+# Find the location of the pin nearest the centroid of a list of pins
+# Snapping to a flop keeps a trunk buffer off the SRAMs.
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
   }
-  set index 0
-  foreach region [halve $sinks $count] {
-    set x 0
-    set y 0
-    foreach iterm $region {
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      incr x $sink_x
-      incr y $sink_y
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set best {}
+  set best_distance -1
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best [list $sink_x $sink_y]
+      set best_distance $distance
     }
-    set x [expr {$x / [llength $region]}]
-    set y [expr {$y / [llength $region]}]
-    if {$index == 0} {
-      $gate setLocation $x $y
-    } else {
-      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$index"]
-      foreach pin {CLK ENA SE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  return $best
+}
+
+# Place a clock buffer on a net and return the net that it drives
+proc clock_buffer {master name location input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$buffer findITerm A] connect $input_net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# Collect the flop clock pins of clk, free or behind a gate
+set clock_net [[$block findBTerm clk] getNet]
+set flops {}
+set gate_of {}
+set gates {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend gates $inst
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        lappend flops $sink
+        dict set gate_of $sink $inst
       }
-      set net [odb::dbNet_create $block "[$gated getName]_copy$index"]
+    }
+  } else {
+    lappend flops $iterm
+  }
+}
+puts "cts: clk reaches [llength $flops] flops, [dict size $gate_of] of them through [llength $gates] clock gates"
+
+# Divide the flops into tap regions, four to a quadrant
+set regions [halve $flops $::env(CTS_TAPS)]
+puts "cts: [llength $regions] tap regions of [join [lmap region $regions {llength $region}] {, }] flops"
+
+# Build the trunk from a root buffer at the port
+# The root sits at the pin, so that the wire from the pin to the middle of the die is driven by a large buffer instead of the port.
+set pin_box [[$block findBTerm clk] getBBox]
+set root_location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[[$block getCoreArea] yMin] + 2 * 270}]]
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+set root_net [clock_buffer $::env(CTS_TRUNK_BUFFER) clk_root $root_location $clock_net]
+set middle_net [clock_buffer $::env(CTS_TRUNK_BUFFER) clk_trunk [centre $flops] $root_net]
+set quadrant_nets {}
+set quadrant_count [expr {[llength $regions] / 4}]
+for {set q 0} {$q < $quadrant_count} {incr q} {
+  set members [concat {*}[lrange $regions [expr {4 * $q}] [expr {4 * $q + 3}]]]
+  lappend quadrant_nets [clock_buffer $::env(CTS_TRUNK_BUFFER) clk_quadrant_$q [centre $members] $middle_net]
+}
+
+# Hang each region on its tap, with a copy of each clock gate among its flops in the region
+# A gate that clocks flops in several regions gets a copy in each. The tap drives one buffer for the free flops and one for each group of nearby gates, so the tree builder starts below the gates.
+set free_nets {}
+set tap_nets {}
+set tap_locations {}
+set branch_of {}
+set gate_nets {}
+set used_gates {}
+set copies 0
+set feeds 0
+for {set t 0} {$t < [llength $regions]} {incr t} {
+  set region [lindex $regions $t]
+  set location [centre $region]
+  set tap_net [clock_buffer $::env(CTS_TAP_BUFFER) clk_tap_$t $location [lindex $quadrant_nets [expr {$t / 4}]]]
+  set free_net [clock_buffer $::env(CTS_FEED_BUFFER) clk_free_$t $location $tap_net]
+  lappend tap_nets $tap_net
+  lappend free_nets $free_net
+  lappend tap_locations $location
+  set gated {}
+  foreach iterm $region {
+    dict set branch_of [[$iterm getInst] getName] tap$t
+    if {[dict exists $gate_of $iterm]} {
+      dict lappend gated [dict get $gate_of $iterm] $iterm
+    } else {
+      $iterm connect $free_net
+    }
+  }
+
+  # Place a gate or a copy of it among its flops
+  set gate_pins {}
+  dict for {gate members} $gated {
+    if {![dict exists $used_gates $gate]} {
+      dict set used_gates $gate 1
+      set instance $gate
+      set net [[$gate findITerm GCLK] getNet]
+    } else {
+      set instance [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_tap$t"]
+      foreach pin {ENA SE} {
+        [$instance findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_tap$t"]
       $net setSigType CLOCK
-      [$copy findITerm GCLK] connect $net
-      foreach iterm $region {
+      [$instance findITerm GCLK] connect $net
+      foreach iterm $members {
         $iterm disconnect
         $iterm connect $net
       }
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
+      $instance setPlacementStatus PLACED
       incr copies
     }
-    incr index
+    foreach iterm $members {
+      dict set branch_of [[$iterm getInst] getName] [$net getName]
+    }
+    lappend gate_nets $net
+    $instance setLocation {*}[centre $members]
+    lappend gate_pins [$instance findITerm CLK]
   }
-  puts "cts: [$gate getName] clocks [llength $sinks] flops, split into $count"
+
+  # Feed the gates in groups from buffers among them
+  set count 1
+  while {[llength $gate_pins] > $count * $::env(CTS_GATE_GROUP)} {
+    set count [expr {$count * 2}]
+  }
+  foreach group [halve $gate_pins $count] {
+    if {![llength $group]} continue
+    set feed_net [clock_buffer $::env(CTS_FEED_BUFFER) clk_gates_$feeds [centre $group] $tap_net]
+    foreach pin $group {
+      $pin connect $feed_net
+    }
+    incr feeds
+  }
 }
-puts "cts: $copies clock gate copies"
+puts "cts: $feeds gate feed buffers"
+puts "cts: $copies clock gate copies in the tap regions"
+
+# Feed each SRAM from the nearest tap through a buffer at its pin
+# An SRAM clock pin loads 25 fF, so a strong buffer sits at the pin, and the delay step below then brings it level with the flops.
+set sram_nets {}
+set index 0
+foreach sram $srams {
+  set pin_box [[$sram findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best 0
+  set best_distance -1
+  for {set t 0} {$t < [llength $tap_locations]} {incr t} {
+    lassign [lindex $tap_locations $t] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $t
+      set best_distance $distance
+    }
+  }
+  set tap_location [lindex $tap_locations $best]
+  set feed_net [clock_buffer $::env(CTS_FEED_BUFFER) sram_clk_feed_$index $tap_location [lindex $tap_nets $best]]
+  set sram_net [clock_buffer $::env(CTS_SRAM_BUFFER) sram_clk_$index [list $pin_x $pin_y] $feed_net]
+  [$sram findITerm clk] connect $sram_net
+  dict set branch_of [$sram getName] sram$index
+  lappend sram_nets $feed_net
+  puts [format "cts: %s fed from tap %d, %.1f um away" [$sram getName] $best [expr {double($best_distance) / $dbu}]]
+  incr index
+}
 global_connect
 detailed_placement
 
-# Build both trees from the south pins
+# Build the trees of the free flops and of each gate below the taps, and of axi_clk
+# Given nets, the tree builder stops at the gates, so each gate's own net is listed.
 clock_tree_synthesis \
+  -clk_nets [join [lmap net [concat $free_nets $gate_nets [[$block findBTerm axi_clk] getNet]] {$net getName}]] \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable \
@@ -95,82 +243,138 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
 
-# Collect the leaf buffers below a clock net, those that drive flop clock pins
-# The walk stops at clock gates, so an SRAM never lands on a gated branch.
-proc leaf_buffers {net} {
-  set leaves {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
+# Split leaf nets that reach too far for the slew limit
+# A leaf buffer with a flop far from it drives a long wire with a slow edge, so a copy of the buffer takes half the flops and each sits among its own. Three passes let a lone far flop end up with a buffer of its own.
+set split 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^BUF} $master]} continue
-      set out_net [[$inst findITerm Y] getNet]
-      if {$out_net eq "NULL"} continue
-      set drives_flops 0
-      foreach load [$out_net getITerms] {
-        if {[regexp {^SDFH} [[[$load getInst] getMaster] getName]]} {
-          set drives_flops 1
-        }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
       }
-      if {$drives_flops} {
-        lappend leaves $inst
+    }
+    if {$driver eq "" || [llength $loads] < 2} continue
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set reach 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      set reach [expr {max($reach, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$reach <= $::env(CTS_LEAF_REACH) * $dbu} continue
+    set leaf 1
+    foreach iterm $loads {
+      if {[regexp {^BUF|^ICG} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
       }
-      lappend nets $out_net
     }
+    if {!$leaf} continue
+    lassign [halve $loads 2] first second
+    $inst setLocation {*}[centre $first]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$pass"]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split$pass"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[centre $second]
+    $copy setPlacementStatus PLACED
+    incr split
   }
-  return $leaves
 }
-
-# Hang each SRAM on a strong buffer beside the nearest leaf buffer, one level up
-# An SRAM clock pin loads 25 fF and sits up to 90 um from the nearest leaf. A copy of the leaf on the leaf's own input net arrived 60 to 70 ps after the leaf's flops on a trial, so the new buffer is driven from the input net of the leaf's driver instead, which saves one buffer level.
-set hung 0
-dict for {sram net} $sram_clocks {
-  set leaves [leaf_buffers $net]
-  if {![llength $leaves]} {
-    error "cts: no leaf buffer below [$net getName] for [$sram getName]"
-  }
-  set pin_box [[$sram findITerm clk] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set input_net [[$best findITerm A] getNet]
-  foreach iterm [$input_net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set input_net [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  set name "sram_clkbuf_$hung"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)] $name]
-  [$buffer findITerm A] connect $input_net
-  set out_net [odb::dbNet_create $block "sram_clk_$hung"]
-  $out_net setSigType CLOCK
-  [$buffer findITerm Y] connect $out_net
-  [$sram findITerm clk] connect $out_net
-  lassign [$best getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s hung on %s beside %s, %.1f um away" [$sram getName] $name [$best getName] [expr {double($best_distance) / $dbu}]]
-  incr hung
-}
+puts "cts: $split leaf nets split"
 global_connect
 detailed_placement
 
-# Balance axi_clk to clk
-# The AXI tree is small, so it arrives early. Delay buffers at its root bring its mean arrival to within the balance limit of the core tree's, at the slow corner. Each new buffer goes next to the port, ahead of the last one, and is the port net's only load.
+# Find the driver of a net
+# A buffer inserted on a net takes over its loads, so after an insertion the new buffer drives the net.
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$net getName] has no driver"
+}
+
+# Find the mean slow arrival of each branch
+proc branch_means {branch_of} {
+  set sums {}
+  set counts {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if {$clock ne "clk"} continue
+    dict for {pin corners} $pins {
+      set name [[[sta::sta_to_db_pin $pin] getInst] getName]
+      if {![dict exists $branch_of $name]} continue
+      set branch [dict get $branch_of $name]
+      dict incr counts $branch
+      dict set sums $branch [expr {([dict exists $sums $branch] ? [dict get $sums $branch] : 0.0) + [dict get $corners slow] * 1e12}]
+    }
+  }
+  set means {}
+  dict for {branch sum} $sums {
+    dict set means $branch [expr {$sum / [dict get $counts $branch]}]
+  }
+  return $means
+}
+
+# Bring every branch level with the latest one
+# A branch is the free flops of a tap, the flops of one gate or one SRAM. Delay buffers go at its head, beside the first load, so that the small delay cell never drives the long wire to an SRAM. The aim stays at the first round's latest mean, and each round adds only as many as fit in the gap, since a buffer that overshoots cannot be taken back.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+set heads {}
+for {set t 0} {$t < [llength $free_nets]} {incr t} {
+  dict set heads tap$t [lindex $free_nets $t]
+}
+foreach net $gate_nets {
+  dict set heads [$net getName] $net
+}
+for {set s 0} {$s < [llength $sram_nets]} {incr s} {
+  dict set heads sram$s [lindex $sram_nets $s]
+}
+set delays 0
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set means [branch_means $branch_of]
+  if {$round == 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts [format "cts: round %d, branch means %.1f to %.1f ps, aiming at %.1f ps" $round [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]] $latest]
+  set added 0
+  dict for {branch mean} $means {
+    set count [expr {int(($latest - $mean) / $::env(CTS_DELAY_STEP_PS))}]
+    set head [dict get $heads $branch]
+    if {$count > 0} {
+      puts [format "cts: branch %s at %.1f ps gets %d delay buffers" $branch $mean $count]
+    }
+    set load [lindex [lmap iterm [$head getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    lassign [[$load getInst] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set name "clk_delay_$delays"
+      insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -net [get_nets [$head getName]] -buffer_name $name -net_name $name
+      set buffer [[driver $head] getInst]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr delays
+      incr added
+    }
+  }
+  if {!$added} break
+  detailed_placement
+}
+puts "cts: $delays delay buffers at the branch heads"
+
+# Balance axi_clk to clk
+# The AXI tree is small, so it arrives early. Delay buffers at its root bring its mean arrival to within the balance limit of the core tree's, at the slow corner. Each new buffer goes next to the port, ahead of the last one, and is the port net's only load.
 estimate_parasitics -placement
 set axi_root [[$block findBTerm axi_clk] getNet]
 set axi_pin_box [[$block findBTerm axi_clk] getBBox]
@@ -180,9 +384,9 @@ while 1 {
   set axi_mean [mean_clock_arrival axi_clk slow]
   set gap [expr {$core_mean - $axi_mean}]
   puts [format "cts: mean arrival clk %.1f ps, axi_clk %.1f ps" $core_mean $axi_mean]
-  if {$gap < $::env(CTS_AXI_STEP_PS) / 2.0 || $delays >= 20} break
+  if {$gap < $::env(CTS_DELAY_STEP_PS) / 2.0 || $delays >= 20} break
   set name "axi_clk_delay_$delays"
-  insert_buffer -buffer_cell $::env(CTS_AXI_DELAY_CELL) -net [get_nets [$axi_root getName]] -buffer_name $name -net_name $name
+  insert_buffer -buffer_cell $::env(CTS_DELAY_CELL) -net [get_nets [$axi_root getName]] -buffer_name $name -net_name $name
   set buffer [[lindex [$axi_root getITerms] 0] getInst]
   $buffer setLocation [expr {[$axi_pin_box xMin] + ($delays % 4) * $dbu}] [expr {[[$block getCoreArea] yMin] + (2 + $delays / 4) * 270}]
   $buffer setPlacementStatus PLACED
@@ -218,8 +422,8 @@ check_placement -verbose
 global_connect
 
 # Save
-write_db build/bannu_gpm/cts.odb
-puts "cts: wrote build/bannu_gpm/cts.odb"
+write_db $design_output
+puts "cts: wrote $design_output"
 
 # Report the trees and timing
 estimate_parasitics -placement
@@ -231,7 +435,7 @@ report_checks -path_delay min -group_path_count 10 -fields {fanout capacitance s
 set counts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^clkbuf|^sram_clkbuf|^axi_clk_delay} $name]} {
+  if {[regexp {^clk|^sram_clk|^axi_clk_delay|^delaybuf|^wire} $name]} {
     dict incr counts clock_buffers
   } elseif {[regexp {^hold} $name]} {
     dict incr counts hold_cells

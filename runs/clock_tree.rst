@@ -49,3 +49,99 @@ E      gates split at 64 flops    380.0      not read     not read
 The flow keeps D and drives each SRAM's buffer, a ``BUFx16f``, from the
 input net of its leaf's driver, one level up. Neither trial meets the
 350 ps insertion or the 80 ps skew limit at the slow corner.
+
+Trial G, placed trunk with gates at the taps
+--------------------------------------------
+
+Run F met neither limit on its final database. Read with its extraction
+at the slow corner, without derates, ``clk`` reached its sinks between
+287.4 and 383.4 ps and ``axi_clk`` between 295.4 and 312.2 ps. The latest
+sink, ``u_search.u_lanes.difference[310]``, is reached as follows.
+
+===============================  ===============================  =========  =========  =========
+Part                             Cells                            Cell (ps)  Wire (ps)  Sum (ps)
+===============================  ===============================  =========  =========  =========
+Pin and root wire, 67 um         port drive                       --         18.4       18.4
+Repair and root buffers          ``wire23906``, ``clkbuf_0_clk``  46.4       17.4       63.8
+Gate tree, three levels          ``clkbuf_1_1_0`` to ``2_3_0``    58.4       22.5       80.9
+Latency delay buffers            ``delaybuf_4``, ``delaybuf_3``   48.4       34.4       82.8
+Gate tree leaf, four gates       ``clkbuf_leaf_12`` (``BUFx8``)   41.2       1.4        42.6
+Clock gate                       ``u_lane_gate`` (``ICGx1``)      28.3       0.3        28.6
+Below the gate, two levels       ``clkbuf_0``, ``clkbuf_3_6_0``   46.1       8.5        54.6
+Leaf wire                        --                               --         11.8       11.8
+Total                                                             268.8      114.7      383.5
+===============================  ===============================  =========  =========  =========
+
+The tree that the builder makes for the 163 gate clock pins, with the
+delay buffers that hold this branch back to the latest gate branch, takes
+270 ps of the 383 before the gate. The last delay buffer sits at
+(277.6, 177.7) um and drives a leaf at (181.5, 161.2) um, so 30.4 ps go on
+a wire back across the die. The earliest sink, ``u_search.stat_valid``,
+is a free flop behind three delay buffers at the root of the register
+tree. The latest SRAM, ``u_win_p0_s0_b2`` at 371.0 ps, loses 44.6 ps on
+the wire into its ``BUFx16f`` and 38.2 ps on the wire out to its pin, with
+a 94.6 ps edge there.
+
+Sign-off read 69 flop clock pins over 60 ps at the typical corner. Their
+drivers are listed below. Sign-off does not count the SRAM pins, of which
+ten were over 60 ps, up to 170.8 ps at ``u_win_p1_s1_b1``.
+
+=============================================  ====  ==============
+Drivers                                        Pins  Worst TT (ps)
+=============================================  ====  ==============
+Six ``axi_clk`` level-4 ``BUFx12f``, all       54    92.7
+within 2 um of (69, 37) um, 8 to 16 flops
+``clkbuf_3_3_0`` of the horizontal filter      6     64.8
+gate, 13 flops
+``clkbuf_3_2_0`` of template slot 16's gate,   6     63.5
+15 flops
+Three leaves of the free register tree         3     95.7
+=============================================  ====  ==============
+
+Trial G removes the builder's gate tree and its delay buffers. A placed
+trunk of ``BUFx24`` (pin, middle, quadrant, tap) reaches 16 tap regions
+of about 1,190 flops. Each gate is copied into every region that holds
+its flops, each copy sits among its own flops, and a ``BUFx16f`` at the
+tap feeds each group of at most 6 gates. The builder then runs below each
+gate and below one buffer for each tap's free flops, on the nets given to
+it. Leaf buffers with a flop over 20 um away are split, SRAMs get a
+``BUFx16f`` at the pin fed from the nearest tap, and early branches get
+LVT ``BUFx4`` delay cells at their head. The trial ran the stage script on
+a copy of run F's placed database with timing repair skipped, and was
+measured the same way as run D's tree, which is the present flow run
+again on the same copy. Arrivals are the slow corner's without derates,
+and slews the typical corner's, both from placement parasitics with clock
+wires on M5.
+
+======================================  =====  ================  ================
+Figure                                  Limit  Run F flow (D)    Trial G
+======================================  =====  ================  ================
+``clk`` insertion (ps)                  350    410.2             394.6
+``clk`` earliest sink (ps)              --     316.7             337.6
+``clk`` skew (ps)                       80     93.5              57.0
+``clk`` mean arrival (ps)               --     353.8             369.9
+SRAM arrivals (ps)                      --     332.6 to 408.8    356.2 to 378.3
+``axi_clk`` insertion (ps)              350    355.4             379.1
+``axi_clk`` against ``clk`` mean (ps)   20     7.0               6.4
+Flop clock pins over 60 ps, TT          0      117 of 19,188     8 of 19,188
+Worst flop clock pin slew, TT (ps)      60     142.6             76.1
+Worst SRAM clock pin slew, TT (ps)      --     164.8             15.9
+Clock gates                             --     163               356
+Clock buffers, delay cells included     --     2,097             3,207
+LVT ``BUFx4`` delay cells               --     5                 538
+======================================  =====  ================  ================
+
+Trial G's latest sink, ``u_interp.h1_index[4]``, reaches its gate input
+at 267.4 ps and its pin at 394.6 ps. The trunk takes 231.9 ps of that
+(151.4 ps in five buffers, one of them added by the builder's wire
+repair, and 80.5 ps of wire), the gate feed 35.4 ps, the gate 29.8 ps,
+three levels below the gate 73.7 ps and the leaf wire 23.7 ps, with a
+77.7 ps edge at the pin. The trunk is the largest part now, because the
+pin sits at the south edge and the far taps lie about 400 um of wire away.
+
+Trial G meets the skew limit at the tree and leaves 8 slow clock pins in
+place of 117, 7 of them on ``axi_clk``. It does not meet the insertion
+limit, and ``axi_clk`` now reaches 379.1 ps, since its mean follows the
+later ``clk`` mean and its spread grew to 56.4 ps. The flow keeps trial G.
+Timing repair, routing, extraction and sign-off were not run on it, and
+run F's sign-off figures still describe trial D's tree.
