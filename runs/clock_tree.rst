@@ -143,5 +143,22 @@ Trial G meets the skew limit at the tree and leaves 8 slow clock pins in
 place of 117, 7 of them on ``axi_clk``. It does not meet the insertion
 limit, and ``axi_clk`` now reaches 379.1 ps, since its mean follows the
 later ``clk`` mean and its spread grew to 56.4 ps. The flow keeps trial G.
-Timing repair, routing, extraction and sign-off were not run on it, and
-run F's sign-off figures still describe trial D's tree.
+
+The committed stage script was then run in full on another copy of the
+same placed database, timing repair included, in 19 minutes. Before
+repair the worst setup slack was -276.6 ps, at the enable of a copy of
+template slot 9's gate (run F: -174.7 ps), because each gate is clocked
+about 100 ps ahead of its flops. The stage ends as follows.
+
+=============================  ===========  ===========
+Figure                         Run F        Trial G
+=============================  ===========  ===========
+Worst setup slack (ps)         -4.6         0.0
+Total setup slack (ps)         -4.7         0.0
+Worst hold slack (ps)          -4.5         -4.0
+Total hold slack (ps)          -71.8        -90.6
+Hold cells                     5,590        2,980
+=============================  ===========  ===========
+
+Routing, extraction and sign-off were not run on trial G, so run F's
+sign-off figures still describe trial D's tree.
