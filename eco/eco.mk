@@ -1,0 +1,78 @@
+# BANNU-GPM timing ECO
+
+# Start and build folder
+# The rounds start from the base's final database with its SPEF beside it. A trial points ECO_START and ECO_BUILD at a copy.
+ECO_START ?= build/bannu_gpm/final/bannu_gpm.odb
+ECO_BUILD ?= build/bannu_gpm_eco
+
+# Rounds, each on the last one's database
+ECO_ROUNDS := round1
+
+# Repair and routing
+ECO_THREADS         := 4
+ECO_SETUP_MARGIN_PS := 0
+ECO_HOLD_MARGIN_PS  := 0
+ECO_REPAIR_TNS      := 100
+ECO_ROUTE_END_ITER  ?= 64
+ECO_TILE_UM         := 10
+ECO_MARGIN_UM       := 10
+
+ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -threads $(ECO_THREADS) -no_init -exit
+ECO_SECTIONS := Kit views|Liberty by corner and flavour|Floorplan|Placement|Clock tree|Routing|Finish
+export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS ECO_ROUTE_END_ITER ECO_TILE_UM ECO_MARGIN_UM
+
+# Time each step into its log
+eco_run = mkdir -p $(ECO_BUILD)/logs && start=$$(date +%s) && $(2) 2>&1 | tee $(ECO_BUILD)/logs/$(1).log && \
+          echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/logs/$(1).log
+
+# Build one round: edit, route, splice, finish and report
+# Each step is keyed on the content of its scripts and settings, as the main flow's stages are.
+define eco_round
+$(ECO_BUILD)/keys/$(1)_edit: FORCE
+	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/$(1).tcl eco/start.tcl eco/legalise.tcl eco/func.sdc constraints/func.sdc flow/load.tcl eco/eco.mk
+$(ECO_BUILD)/keys/$(1)_route: FORCE
+	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/route.tcl eco/splice_nets.py eco/finish.tcl eco/eco.mk
+$(ECO_BUILD)/keys/$(1)_report: FORCE
+	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/report.tcl eco/func.sdc constraints/func.sdc constraints/shift.sdc flow/load.tcl
+$(ECO_BUILD)/$(1)/edit.odb: $(2) $(ECO_BUILD)/keys/$(1)_edit
+	@$$(call eco_run,$(1)_edit,ECO_INPUT=$(2) ECO_EDIT=$$@ ECO_REPORTS=$(ECO_BUILD)/$(1)/reports $(ECO_OPENROAD) eco/$(1).tcl)
+$(ECO_BUILD)/$(1)/bannu_gpm.odb: $(ECO_BUILD)/$(1)/edit.odb $(ECO_BUILD)/keys/$(1)_route
+	@$$(call eco_run,$(1)_route,ECO_EDIT_DEF=$(ECO_BUILD)/$(1)/edit.def ECO_ROUTE_DEF=$(ECO_BUILD)/$(1)/route.def \
+	  ECO_REPORTS=$(ECO_BUILD)/$(1)/reports $(ECO_OPENROAD) eco/route.tcl)
+	@$$(call eco_run,$(1)_splice,python3 eco/splice_nets.py $(ECO_BUILD)/$(1)/edit.def $(ECO_BUILD)/$(1)/route.def \
+	  $(ECO_BUILD)/$(1)/spliced.def)
+	@$$(call eco_run,$(1)_finish,ECO_SPLICED_DEF=$(ECO_BUILD)/$(1)/spliced.def ECO_OUTPUT=$(ECO_BUILD)/$(1) \
+	  ECO_REPORTS=$(ECO_BUILD)/$(1)/reports $(ECO_OPENROAD) eco/finish.tcl)
+$(ECO_BUILD)/$(1)/timing.txt: $(ECO_BUILD)/$(1)/bannu_gpm.odb $(ECO_BUILD)/keys/$(1)_report
+	@$$(call eco_run,$(1)_report_func,ECO_FINAL=$$< ECO_MODE=func ECO_SDC=eco/func.sdc ECO_REPORTS=$(ECO_BUILD)/$(1)/reports \
+	  $(ECO_OPENROAD) eco/report.tcl)
+	@$$(call eco_run,$(1)_report_shift,ECO_FINAL=$$< ECO_MODE=shift ECO_SDC=constraints/shift.sdc ECO_REPORTS=$(ECO_BUILD)/$(1)/reports \
+	  $(ECO_OPENROAD) eco/report.tcl)
+	@grep -h "^eco: " $(ECO_BUILD)/logs/$(1)_edit.log $(ECO_BUILD)/logs/$(1)_report_*.log > $$@
+endef
+eco_last := $(ECO_START)
+$(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(eco_last)))$(eval eco_last := $(ECO_BUILD)/$(round)/bannu_gpm.odb))
+ECO_DATABASES := $(foreach round,$(ECO_ROUNDS),$(ECO_BUILD)/$(round)/bannu_gpm.odb)
+ECO_FINAL     := $(lastword $(ECO_DATABASES))
+
+# Stream a round's GDS as the main flow does, the fakerams left as black boxes
+$(ECO_BUILD)/%/bannu_gpm.gds: $(ECO_BUILD)/%/bannu_gpm.odb
+	@$(call eco_run,$*_gds,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(ECO_BUILD)/$*/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(ECO_BUILD)/$* && \
+	  GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=bannu_gpm -rd in_def=$(ECO_BUILD)/$*/bannu_gpm.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/$*/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py)
+
+.PHONY: eco eco-checks
+
+eco: $(ECO_FINAL) $(ECO_FINAL:.odb=.gds) $(foreach round,$(ECO_ROUNDS),$(ECO_BUILD)/$(round)/timing.txt)
+
+# Run the own checks on the last round, with its disturbance count
+eco-checks: $(ECO_FINAL)
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS) eco_disturbance" OWN_OUT=$(ECO_BUILD)/own \
+	  OWN_FINAL_ODB=$(ECO_FINAL) OWN_FINAL_NETLIST=$(ECO_FINAL:.odb=.v) OWN_SPEF=$(ECO_FINAL:.odb=.spef) OWN_SDC=eco/func.sdc \
+	  OWN_ECO_START=$(ECO_START) "OWN_ECO_ROUNDS=$(ECO_DATABASES)"
+
+# Take the netlist, DEF and SPEF as written with their round's database
+$(ECO_BUILD)/%/bannu_gpm.v $(ECO_BUILD)/%/bannu_gpm.def $(ECO_BUILD)/%/bannu_gpm.spef: $(ECO_BUILD)/%/bannu_gpm.odb ;
