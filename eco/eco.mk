@@ -70,7 +70,7 @@ eco: $(ECO_FINAL) $(ECO_FINAL:.odb=.gds) $(foreach round,$(ECO_ROUNDS),$(ECO_BUI
 
 # Run the own checks on the last round, with its disturbance count
 eco-checks: $(ECO_FINAL)
-	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS) eco_disturbance" OWN_OUT=$(ECO_BUILD)/own \
+	@$(MAKE) --no-print-directory own-checks OWN_CHECKS="$(OWN_CHECKS) $(OWN_ECO_CHECKS)" OWN_OUT=$(ECO_BUILD)/own \
 	  OWN_FINAL_ODB=$(ECO_FINAL) OWN_FINAL_NETLIST=$(ECO_FINAL:.odb=.v) OWN_SPEF=$(ECO_FINAL:.odb=.spef) OWN_SDC=eco/func.sdc \
 	  OWN_ECO_START=$(ECO_START) "OWN_ECO_ROUNDS=$(ECO_DATABASES)"
 
