@@ -81,6 +81,7 @@ HOLD_CELLS           := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75
 # Routing
 # M2 and M3 carry the pin access of the densest logic, which a single adjustment left unseen until detailed routing.
 ROUTE_ADJUSTMENT   := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+ROUTE_SETUP_BUFFER_PERCENT := 5
 ANTENNA_ITERATIONS := 5
 
 # Detailed routing

@@ -31,8 +31,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
 # Repair setup, then hold
+# Buffering is allowed here, within a bound, because the clock gate copies sit among their flops and their enable nets then span several tap regions, which sizing alone cannot drive.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -max_buffer_percent $::env(ROUTE_SETUP_BUFFER_PERCENT)
 set before [llength [$block getInsts]]
 foreach cell $::env(HOLD_CELLS) {
   unset_dont_use [get_lib_cells */$cell]
