@@ -1,0 +1,261 @@
+BANNU-GPM integration notes
+===========================
+
+``bannu_gpm`` is one flat ASAP7 block with 23 SRAMs, and both
+inter-prediction pipes of the video decoder instantiate the same
+database. It is delivered twice: the base database, to be signed off at
+1.08 GHz (``clk`` at 925.9 ps), and the ECO database, to be signed off at
+1.125 GHz (888.9 ps). Neither is signed off yet. The ECO changes only cell sizes, flavours and
+buffers, so the outline, pins, SRAM places, clock trees and supply pins
+of the two are the same, and you can place either one in the same spot.
+These notes give what you need to place, feed, clock and test the block.
+The ports and their protocols are in the interface document, and the
+function in the specification.
+
+Figures marked *run F* come from run F, a routed database of the base
+that is not closed (its detailed route is unfinished). They show the
+order of magnitude and will change. A figure that must wait for the
+closed base is marked "to be measured on the closed base".
+
+Outline and pins
+----------------
+
+===================  =======================================
+Item                 Value
+===================  =======================================
+Die                  358.516 x 256.240 um (1.40 : 1), frozen
+Core                 5 um inside the die on every side
+Signal layers        M1 to M7
+Supply layers        M8 and M9
+Supply pins          M9 straps, 0.96 um wide and 0.5 um apart,
+                     VDD and VSS alternating
+Pin layers           M5 on the north and south edges, M4 on
+                     the east and west edges
+Pin pitch            0.384 um, in bit order
+===================  =======================================
+
+The pins are grouped by interface, each on the edge that faces its
+neighbour in the pipe:
+
+=======  =====================================================================
+Edge     Pins, in order of rising x or y
+=======  =====================================================================
+North    Reference window (``ref_*``) from 10 um inside the core's west end,
+         then the template port (``tpl_*``) ending where the north-east
+         SRAM group begins
+West     Command (``cmd_*``), centred on the core's height
+East     Prediction (``pred_*``), then motion (``mv_*``) after a gap of ten
+         pitches, both centred on the core's height
+South    AXI4-Lite (``axi_*``) from 10 um inside the core's west end, then
+         the resets and scan ports, then ``clk`` and ``axi_clk`` 2 um apart
+         at the middle of the bank columns
+=======  =====================================================================
+
+The LEF abstract blocks every layer that the block uses, M1 to M9, so
+your routes pass around the block. You join the supply at the M9
+straps.
+
+Interface budgets
+-----------------
+
+Each budget is the input or output delay that your logic may take outside
+the block. It counts from the mean arrival of the port's clock at the
+block's registers, and it is a share of that clock's period, so it
+shrinks with the ECO's period. Every budget has a minimum of 0 ps, which
+is the hold side. Each port is driven by a ``BUFx4`` (LVT) and loaded
+with 10 fF in the block's timing.
+
+===========================  ===========  =====  ============  ============
+Interface                    Clock        Share  Base (ps)     ECO (ps)
+===========================  ===========  =====  ============  ============
+Command in                   ``clk``      45%    416.7         400.0
+Reference window             ``clk``      50%    463.0         444.5
+Template                     ``clk``      40%    370.4         355.6
+Prediction out               ``clk``      45%    416.7         400.0
+Motion out                   ``clk``      40%    370.4         355.6
+AXI4-Lite                    ``axi_clk``  50%    925.9         888.9
+Scan ports 0 to 7, enable    ``clk``      50%    463.0         444.5
+Scan port 8                  ``axi_clk``  50%    925.9         888.9
+===========================  ===========  =====  ============  ============
+
+Rounded to the picosecond, they are 417/400, 463/444, 370/356, 417/400,
+370/356 and 926/889 ps. The budgets apply to both directions of each
+interface, ready and valid included. In scan shift every port has 20% of
+the 10 ns period, that is 2,000 ps.
+
+The resets have no clock budget. A path of at most 925.9 ps, at both
+speeds, is allowed from ``rst_n`` and ``axi_rst_n`` to their synchronisers'
+first stages, and their hold is not checked.
+
+Clocks
+------
+
+``clk`` and ``axi_clk`` come from one source, and ``axi_clk`` runs at half
+the frequency of ``clk`` with its rising edges aligned to every other
+rising edge of ``clk``. There are no asynchronous clocks, and every path
+between the two domains is timed. You must deliver both pins with the
+same arrival. Any difference between them comes straight out of the
+margin of the paths between the domains.
+
+Your tree must balance to the block's clock insertion delay, which the
+specification limits to 350 ps on both clocks at every corner. The port
+budgets count from the mean arrival at the registers, so that is the
+figure that a neighbour's registers line up with.
+
+=========  ===============  =============  ==================  =============
+Corner     ``clk`` largest  ``clk`` mean   ``axi_clk`` mean    Source
+=========  ===============  =============  ==================  =============
+SS         383.4 ps         329.6 ps       303.9 ps            run F
+TT         308.2 ps         260.6 ps       240.0 ps            run F
+FF         276.7 ps         224.8 ps       205.0 ps            run F
+=========  ===============  =============  ==================  =============
+
+Run F misses the insertion limit at SS, its ``clk`` skew is 96.1 ps
+against the 80 ps limit, and its ``axi_clk`` tree arrives 25.7 ps ahead
+of ``clk`` against the 20 ps limit. The ``clk`` tree has since been
+rebuilt as a placed trunk with levelled branches (the specification's
+section on clock trees), so the figures that you balance to are to be
+measured on the closed base. The ECO keeps the clock trees' cells
+and places, and its own figures are to be measured on the ECO database.
+
+Scan shift runs both clocks at 100 MHz on one waveform from the tester.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. Each goes
+through a two-flop synchroniser of its own domain and then resets its
+domain synchronously.
+
+=============  ======================  =========================
+Reset          Minimum low time        At base / ECO speed
+=============  ======================  =========================
+``rst_n``      8 ``clk`` cycles        7.4 / 7.1 ns
+``axi_rst_n``  4 ``axi_clk`` cycles    7.4 / 7.1 ns
+=============  ======================  =========================
+
+No order is required. Either reset may be asserted alone, or both in any
+order and overlap. While ``rst_n`` is asserted the block takes no
+command, reference or template beat, and issues nothing. Requests that
+the block issued before a core reset are forgotten, so you must reset
+the reference cache and the template source together with ``rst_n``.
+After a reset ends, every port may be used in the first cycle in which
+its ready is high. The specification's section on clocks and resets
+gives what each reset alone clears.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS, and is fed from the parent's
+bump array through its M9 straps.
+
+===========================  =============================================
+Item                         Value
+===========================  =============================================
+Bumps                        40 um square grid centred on the die, 8 x 6,
+                             VDD and VSS alternating like a checkerboard
+Bump pad                     16 um, joined to the M9 straps of its own rail
+                             beneath it
+Grid inside the block        M1 and M2 rails, 0.22 um M8 strips on every
+                             rail line, M9 straps on a 2.92 um pitch a rail
+Static drop limit            3% of the supply (21 mV) on each rail
+Power on the workload        157.2 mW at TT, 0.7 V (run F, estimate)
+Supply current               about 224 mA a rail at TT (run F, estimate)
+Drop, worst cell             2.9% on VDD with the present grid on run F's
+                             layout and power (trial), 54.7% with run F's
+                             own grid
+Drop, average                0.4% on VDD (same trial)
+===========================  =============================================
+
+The 3% limit is this block's share of the drop. It is measured from the
+bump pads to the cells, with the grid fed only at the pads, and the drop
+in your package, bumps and wiring up to the pads comes on top of it. Run
+F missed the limit because its M9 straps alone fed the bank columns that
+no bump covers. The present mesh was tried on run F's layout and power
+only, and the specification's section on the power grid derives it. The
+power assumes
+2.5 mW for each active 256 x 128 SRAM and 1.5 mW for each other active
+SRAM, since the SRAMs have no power model. The drop and the supply
+current of the closed base are to be measured on the closed base, and
+those of the ECO database on that database.
+
+Scan
+----
+
+The block has full scan with clock gating. ``scan_en`` high selects shift
+in every scan flop and opens every clock gate. ``scan_out`` is tied low
+in the RTL and comes from the chains after scan insertion.
+
+=========  ===========  ======  =================  =========
+Chain      Clock        Flops   ``scan_out``       Source
+=========  ===========  ======  =================  =========
+0 to 6     ``clk``      2,381   inverted           run F
+7          ``clk``      2,380   true               run F
+8          ``axi_clk``  141     inverted           run F
+=========  ===========  ======  =================  =========
+
+The ASAP7 scan flop has only an inverting output, so a chain inverts
+when it holds an odd number of flops. Every one of the 19,188 flops is on
+a chain, and no chain mixes the clocks. The chain lengths are fixed by
+the base's scan stitching, and the ECO adds no flop, so both databases
+have the same chains. A shift simulation of run F's netlist passes every
+chain. Capture and the test patterns are left to your test generation.
+
+Views and corners
+-----------------
+
+``make views`` writes the same set of views for the base and for the ECO
+database, under ``build/views/bannu_gpm/`` and
+``build/views/bannu_gpm_eco/``. The views are built, not kept in the
+repository.
+
+=========================  ===============================================
+File                       Content
+=========================  ===============================================
+``bannu_gpm.gds``          Layout, with the SRAMs left as empty cells
+``bannu_gpm.lef``          Abstract, every occupied layer blocked
+``bannu_gpm.v``            Netlist, without fill and taps
+``bannu_gpm_CORNER.lib``   Timing model at ``slow``, ``typical`` and
+                           ``fast``
+``bannu_gpm_CORNER.spef``  Parasitics, one extraction for every corner
+``bannu_gpm_func.sdc``     Functional constraints
+``bannu_gpm_shift.sdc``    Scan shift constraints
+``notes.rst``              What each view holds and what it estimates
+=========================  ===============================================
+
+======================  ===============  =================================
+Corner                  Conditions       Used for
+======================  ===============  =================================
+``slow`` (SS)           0.63 V, 100 C    setup, in both modes
+``typical`` (TT)        0.7 V, 25 C      power and clock pin slew
+``fast`` (FF)           0.77 V, 0 C      hold, in both modes
+======================  ===============  =================================
+
+Each timing model is written in a session that loads its corner alone,
+from the functional constraints with no driving cell, so that each
+model keeps its own corner's clock-to-output and adds no port driver.
+The kit has a single set of extraction rules, so the three SPEF files are
+one extraction. The SDC files are written by the timer from the
+project's constraints, with the budgets above as plain delays.
+
+Estimates and open items
+------------------------
+
+The SRAMs have only typical timing views. Every path through an SRAM, at
+SS and FF, is therefore an estimate, and carries a 10% derate instead of
+5%. The same holds for the timing models' arcs through the SRAMs. The
+power is an estimate for the same reason.
+
+The following was not yet run or is not yet met when these notes were
+written:
+
+* The base is not closed. Its detailed route, DRC, LVS, supply drop,
+  setup and hold, and clock targets are open, and every run F figure
+  above is to be measured on the closed base. The grid and clock tree
+  have changed since run F.
+* The ECO's first round has been tried on run F's database only, up to
+  its routing step, and the ECO run record gives its figures. There is
+  no routed ECO database yet, so the ECO views and every ECO figure are
+  to be measured on the ECO database.
+* The base views have been written from run F only, and have not been
+  read back into a parent design.

@@ -1,0 +1,138 @@
+Timing ECO
+==========
+
+The ECO takes the base, once signed off, from 925.9 ps to 888.9 ps on
+``clk`` (1.125 GHz) in rounds on the routed database. Each round only resizes
+cells, swaps their flavour and adds buffers, and its disturbance is
+counted against its start by the own check ``eco_disturbance``. You build
+the rounds with ``make eco`` and check them with ``make eco-checks``. The
+sign-off configuration is ``signoff/bannu_gpm_eco.toml``.
+
+Rounds
+------
+
+The base is not closed yet, so no round has been run on it. Each round's
+figures go in this table once it has been signed off, and round 1's are
+to be measured on the closed base.
+
+=====  ===========  ===========  ==========  ==========  ========  =======
+Round  Setup WNS    Setup TNS    Hold WNS    Hold TNS    Touched   SLVT
+       at SS (ps)   at SS (ps)   at FF (ps)  at FF (ps)  share     share
+=====  ===========  ===========  ==========  ==========  ========  =======
+1      --           --           --          --          --        --
+=====  ===========  ===========  ==========  ==========  ========  =======
+
+How a round runs
+----------------
+
+A round runs an edit session, a routing session, a splice, a finish
+session and two report sessions. The edit session reads the start's database and
+SPEF at both corners, reads the ECO constraints, takes out the fill and
+opens an incremental global route. ``repair_timing`` then repairs setup
+by sizing, flavour swaps and buffers, with pin swaps, gate clones and
+buffer removal barred, and hold with the ``HB1xp67`` to ``HB4xp67`` delay
+cells. Every cell that the repair left in place is locked while
+``detailed_placement`` legalises the added and resized ones. The wires of
+every net on an added or resized cell are destroyed, the incremental
+global route is closed, and the rows are filled again.
+
+A cell that only changed flavour keeps its footprint and pin shapes, so it
+stays where it is, but the repair drops its nets' wires. The routing
+session reads the edit's DEF, holds every routed net as special wiring in
+tiles around the nets without wires, removes the cells outside those
+tiles, blocks the routing layers there, and routes the nets without
+wires. Their wiring is then spliced into the
+edit's DEF, and the finish session writes the database, DEF, netlist and
+SPEF as the main flow's finish does. Two report sessions time the round in
+each mode with both corners loaded.
+
+Trial round on run F
+--------------------
+
+Round 1 was tried on a copy of run F's final database, which is not closed
+(its detailed route stopped after two iterations with 11,818 violations).
+The figures below are therefore a trial of the scripts, not a result of
+the ECO. The edit session ran at four threads in 377 s::
+
+   eco: start, setup WNS -57.4 ps, TNS -10550.9 ps, hold WNS -13.2 ps, TNS -364.8 ps
+   [INFO RSZ-0094] Found 648 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 163 buffers.
+   [INFO RSZ-0051] Resized 219 instances: 48 up, 0 up match, 0 down, 171 VT
+   eco: after setup repair, setup WNS 0.2 ps, TNS 0.0 ps, hold WNS -13.2 ps, TNS -364.8 ps
+   [INFO RSZ-0046] Found 198 endpoints with hold violations.
+   eco: after hold repair, setup WNS 0.2 ps, TNS 0.0 ps, hold WNS 0.0 ps, TNS 0.0 ps
+   eco: 343 cells added, 47 resized, 162 swapped, 0 removed
+
+The slack comes from the flow's own timer in functional mode with both
+corners loaded, on run F's extraction for unchanged nets and Steiner
+estimates for edited ones. It is not a sign-off figure. Shift mode was
+not timed in the trial.
+
+==========================  ===========  ===========  ====================
+Figure                      Start        After edit   Source
+==========================  ===========  ===========  ====================
+Setup WNS, ``func``         -57.4 ps     +0.2 ps      edit session
+Setup TNS, ``func``         -10,550.9    0.0 ps       edit session
+                            ps
+Hold WNS, ``func``          -13.2 ps     0.0 ps       edit session
+Hold TNS, ``func``          -364.8 ps    0.0 ps       edit session
+Setup and hold, ``shift``   not run      not run
+Cells resized               --           47           ``eco_disturbance``
+Cells swapped in flavour    --           162          ``eco_disturbance``
+Cells added                 --           343          ``eco_disturbance``
+Resized cells moved         --           25           ``eco_disturbance``
+Share touched               --           0.43% of     ``eco_disturbance``
+                                         129,787
+SLVT share                  6.05%        6.15%        ``slvt_share``
+==========================  ===========  ===========  ====================
+
+The added cells are 163 repair buffers (``BUFx2`` to ``BUFx6f``) and 180
+``HB4xp67`` hold cells. The repair's own line reports 11 hold buffers,
+while the database holds 180 new hold cells. The disturbance count is
+taken from the databases.
+
+``signoff run signoff/bannu_gpm_eco.toml --only frozen,placement,macros,sdc``
+read the legalised, not yet routed round against run F, with ``-D base=``
+and ``-D eco=`` pointing at trial folders::
+
+   PASS  placement    4 of 4 items passed, 56 s
+   PASS  frozen       6 of 6 items passed, 278 s
+   PASS  macros       15 of 15 items passed, 330 s
+   PASS  sdc          23 of 23 items passed, 1142 s
+
+``frozen`` held logic, ports, pins, pin order, outline and clock tree, and
+counted 343 cells added, 209 resized (flavour swaps included), 25 moved
+and 834 nets rerouted. Its count agrees with ``eco_disturbance``, and the
+goal's share comes to 0.44% against 4%. The partial run judged no timing,
+routing or layout beyond these checks.
+
+Routing the round
+~~~~~~~~~~~~~~~~~
+
+The round's detailed route did not finish within the memory that a
+helper run may use beside the main flow. A plain ``detailed_route`` of
+the edited block reached 25 GB a tenth of the way into its first
+iteration, at four threads::
+
+   Completing 10% with 0 violations.
+   elapsed time = 00:05:47, memory = 25019.42 (MB).
+
+The routing session was then rewritten to hold every routed net as
+special wiring, to keep only the 10 um tiles around the round's 1,177
+unrouted nets (602 of 936 tiles) and to block the routing layers outside
+them. It read and converted the layout in about five minutes and took
+the router to its first iteration, but memory still grew past 17 GB
+within its first fifth::
+
+   eco: 130187 nets held as special wiring, 2284739 shapes inside the tiles
+   Completing 20% with 1000 violations.
+   elapsed time = 00:02:11, memory = 17772.26 (MB).
+
+Both runs were stopped. The splice and finish sessions have therefore not
+run, and no routed ECO database, GDS, SPEF or view of the ECO exists yet.
+Run F's database has no unrouted net. Of the 1,177 nets, 749 are on
+added or resized cells, whose wires the round destroys, 422 are on cells
+that only changed flavour, whose wires the repair itself dropped, and 6
+are on none of these. They spread over most of the die. The routing step needs either a session with at least 40 GB free,
+as the main flow's detailed route has, or tiles around each pin rather
+than around each net.
