@@ -54,7 +54,7 @@ FORCE:
 run = mkdir -p $(LOGS) && start=$$(date +%s) && $(2) 2>&1 | tee $(LOGS)/$(1).log && \
       echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log
 
-.PHONY: all synth floorplan scan place cts route droute finish gds picture bumps check ci ci-function ci-early cases model bench signoff clean
+.PHONY: all synth floorplan scan place cts route droute finish gds picture drop-map bumps check ci ci-function ci-early cases model bench signoff clean
 
 all: gds
 
@@ -103,6 +103,11 @@ $(GDS): $(FINAL) $(KEYS)/gds
 # Draw the routed layout for the record
 picture: $(GDS)
 	$(PYTHON_EXE) scripts/layout_picture.py $(GDS) $(PLATFORM_DIR)/KLayout/asap7.lyp runs/bannu_gpm_route.png
+
+# Draw the static drop maps of the last sign-off run for the record
+drop-map:
+	python3 scripts/drop_map.py build/signoff/bannu_gpm/ir/VDD.voltage.csv 0.7 3.0 runs/bannu_gpm_drop_vdd.png
+	python3 scripts/drop_map.py build/signoff/bannu_gpm/ir/VSS.voltage.csv 0.7 3.0 runs/bannu_gpm_drop_vss.png
 
 # Write the feed points of the parent's bumps for the drop analysis
 bumps: $(FLOORPLAN)
