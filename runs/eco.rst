@@ -128,11 +128,21 @@ within its first fifth::
    Completing 20% with 1000 violations.
    elapsed time = 00:02:11, memory = 17772.26 (MB).
 
-Both runs were stopped. The splice and finish sessions have therefore not
-run, and no routed ECO database, GDS, SPEF or view of the ECO exists yet.
-Run F's database has no unrouted net. Of the 1,177 nets, 749 are on
-added or resized cells, whose wires the round destroys, 422 are on cells
-that only changed flavour, whose wires the repair itself dropped, and 6
-are on none of these. They spread over most of the die. The routing step needs either a session with at least 40 GB free,
-as the main flow's detailed route has, or tiles around each pin rather
-than around each net.
+A third run of the same session at one thread, with the allocator held
+to one arena, grew at the same pace for each part of the die routed::
+
+   Completing 10% with 0 violations.
+   elapsed time = 00:03:25, memory = 10488.49 (MB).
+
+The router therefore keeps memory for every region that it has passed,
+whatever the thread count. All three runs were stopped. The splice and
+finish sessions have therefore not run, and no routed ECO database, GDS,
+SPEF or view of the ECO exists yet.
+
+Run F's database has no unrouted net. Of the 1,177 nets that the round
+left without wires, 749 are on added or resized cells, whose wires the
+round destroys, 422 are on cells that only changed flavour, whose wires
+the repair itself dropped, and 6 are on none of these. They spread over
+most of the die. The routing step needs a session with at least 40 GB
+free, as the main flow's detailed route has, or tiles around each pin
+rather than around each net.
