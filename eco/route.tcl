@@ -27,7 +27,7 @@ foreach net [$block getNets] {
 puts "eco: [llength $round_nets] nets to route"
 
 # Mark the tiles around the round's nets
-# The session keeps only these tiles. A detailed route of the whole block passed 25 GB within a tenth of its first iteration, with every other net held.
+# The session keeps only these tiles, because a plain detailed route of the edited block passed 25 GB a tenth of the way into its first iteration.
 set tile [expr {int($::env(ECO_TILE_UM) * $dbu)}]
 set margin [expr {int($::env(ECO_MARGIN_UM) * $dbu)}]
 set die [$block getDieArea]

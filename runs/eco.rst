@@ -144,5 +144,4 @@ left without wires, 749 are on added or resized cells, whose wires the
 round destroys, 422 are on cells that only changed flavour, whose wires
 the repair itself dropped, and 6 are on none of these. They spread over
 most of the die. The routing step needs a session with at least 40 GB
-free, as the main flow's detailed route has, or tiles around each pin
-rather than around each net.
+free, as the main flow's detailed route has.
