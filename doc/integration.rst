@@ -152,8 +152,8 @@ bump array through its M9 straps.
 ===========================  =============================================
 Item                         Value
 ===========================  =============================================
-Bumps                        40 um square grid centred on the die, 8 x 6,
-                             VDD and VSS alternating like a checkerboard
+Bumps                        40 um square grid centred on the die, VDD
+                             and VSS alternating like a checkerboard
 Bump pad                     16 um, joined to the M9 straps of its own rail
                              beneath it
 Grid inside the block        M1 and M2 rails, 0.22 um M8 strips on every
