@@ -57,6 +57,7 @@ run = mkdir -p $(LOGS) && start=$$(date +%s) && $(2) 2>&1 | tee $(LOGS)/$(1).log
 .PHONY: all synth floorplan scan place cts route droute finish gds picture drop-map bumps check ci ci-function ci-early cases model bench signoff clean
 
 all: gds
+.DEFAULT_GOAL := all
 
 synth: $(NETLIST)
 $(NETLIST): $(KEYS)/synth
@@ -158,3 +159,7 @@ signoff: $(GDS)
 
 clean:
 	rm -rf $(BUILD)
+
+# Timing ECO rounds and the hand-off views
+-include eco/eco.mk
+-include eco/views.mk
