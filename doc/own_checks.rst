@@ -150,6 +150,22 @@ and is not a control output. Yosys turns each process into multiplexers,
 whose unknown select merges both inputs, so the RTL view is never more
 optimistic than the RTL.
 
+ECO disturbance
+~~~~~~~~~~~~~~~
+
+``eco_disturbance`` compares each timing ECO round's database with the
+one it started from, cell by cell and by instance name. Macros, taps,
+fill and decaps are left out, since fill is placed afresh in every round.
+A cell whose master changed only in flavour counts as swapped, one whose
+drive strength changed as resized, and one whose location or orientation
+changed as moved. A cell counts once however many of these apply. The
+share is the touched, added and removed cells over the start's cells, and
+must stay within 4%. The check also fails a round that adds a flop,
+removes a cell, changes a cell's function or adds a cell other than a
+buffer, an inverter or an ``HB`` delay cell. You run it with ``make
+own-eco_disturbance`` once ``make eco`` has built the rounds, and it is
+not part of ``make own-checks`` on the base.
+
 Limits and latest figures
 -------------------------
 
@@ -168,6 +184,7 @@ utilization_aspect     final outline                         the floorplan's
 slvt_share             SLVT standard cells                   35% of cells
 scan_shift_sim         chain faults                          none
 four_state_reset       unknown control outputs after reset   none
+eco_disturbance        cells touched or added in a round     4% of its start
 =====================  ====================================  ====================
 
 The latest figures come from run F's final database
