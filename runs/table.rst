@@ -17,6 +17,7 @@ F    8124796  global rt.  -24.8     -245.4    -0.8   0         --      141,468  
 F    8462da4  sign-off    -20.4     -257.3    -13.2  --        11,818  141,468  router stopped after two iterations
 G    34c52b5  placement   -0.0      -0.0      --     0         --      125,880  density 0.45, padding, tie per load
 G    ea884b6  clock tree  -80.1     -7,818.9  -3.3   --        --      133,289  placed trunk, 296 gate copies
+G    8c59aed  global rt.  -4.3      -67.5     -1.5   0         --      134,551  setup buffering, 416 buffers
 ===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
 
 Run F's clock tree stage repaired setup from -174.7 ps (clock gate
