@@ -83,3 +83,16 @@ first iteration. The denser M9 straps bring about 2.7 times as many rail
 via stacks through M3 to M7, which is the likely cause.
 The detailed route must run alone on this machine. Its rerun is the next
 step, and this record gets its figures then.
+
+Detailed route, second attempt
+------------------------------
+
+The rerun started at 08:57 with nothing else on the machine. Its first
+iteration took 57 minutes and 40.9 GB and left 46,817 violations, against
+run F's 54,839 after the same iteration::
+
+   [INFO DRT-0199]   Number of violations = 46817.
+
+The second iteration was at 39,483 violations after a fifth of its work
+when this record was written. The figures of the finished route, and the
+sign-off run on it, are still to come.
