@@ -93,6 +93,16 @@ run F's 54,839 after the same iteration::
 
    [INFO DRT-0199]   Number of violations = 46817.
 
-The second iteration was at 39,483 violations after a fifth of its work
-when this record was written. The figures of the finished route, and the
-sign-off run on it, are still to come.
+The later iterations converged:
+
+=========  ==========
+Iteration  Violations
+=========  ==========
+0          46,817
+1          9,134
+2          7,182
+3          643
+=========  ==========
+
+Iteration 4 was running at the time of this record. The figures of the
+finished route, and the sign-off run on it, are still to come.
