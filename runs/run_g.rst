@@ -93,7 +93,8 @@ run F's 54,839 after the same iteration::
 
    [INFO DRT-0199]   Number of violations = 46817.
 
-The later iterations converged:
+The later iterations converged, and the router stopped after its 64
+iterations, 6 hours 45 minutes in all, with three violations left:
 
 =========  ==========
 Iteration  Violations
@@ -102,7 +103,18 @@ Iteration  Violations
 1          9,134
 2          7,182
 3          643
+4          104
+5          13
+6 to 63    3
 =========  ==========
 
-Iteration 4 was running at the time of this record. The figures of the
-finished route, and the sign-off run on it, are still to come.
+The three are M4 spacing at the meeting edge of the stacked
+``fakeram_256x64`` pairs, where the lower SRAM's ``rdata[0]`` pin lies
+against the upper SRAM's obstruction::
+
+   Metal Spacing  inst:u_p0s_1.u_mem net:u_p0s_3.rdata\[0\]  (320.134, 47.208) on M4
+   Metal Spacing  inst:u_p0s_0.u_mem net:u_p0s_2.rdata\[0\]  (289.414, 47.208) on M4
+   Metal Spacing  inst:u_mask_1.u_mem net:u_mask_0.rdata\[0\]  (289.414, 209.040) on M4
+
+The floorplan places these pairs edge to edge. A gap between the stacked
+SRAMs removes the cause, and goes into the next run's floorplan.
