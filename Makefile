@@ -18,6 +18,8 @@ PLACE     := $(BUILD)/place.odb
 CTS       := $(BUILD)/cts.odb
 ROUTE     := $(BUILD)/route.odb
 DROUTE    := $(BUILD)/droute.odb
+REPAIR_EDIT := $(BUILD)/repair_edit.odb
+REPAIR    := $(BUILD)/repair.odb
 FINAL     := $(BUILD)/final/bannu_gpm.odb
 GDS       := $(BUILD)/final/bannu_gpm.gds
 CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -44,6 +46,10 @@ $(KEYS)/route: FORCE
 	@$(call key,route,$(COMMON)|Placement|Clock tree|Routing,flow/route.tcl flow/load.tcl $(SDC))
 $(KEYS)/droute: FORCE
 	@$(call key,droute,$(COMMON)|Placement|Detailed routing|Finish,flow/droute.tcl flow/load.tcl)
+$(KEYS)/repair: FORCE
+	@$(call key,repair,$(COMMON)|Placement|Routing|Post-route repair|Finish,flow/repair.tcl flow/load.tcl $(SDC))
+$(KEYS)/repair_route: FORCE
+	@$(call key,repair_route,$(COMMON)|Placement|Detailed routing,flow/repair_route.tcl flow/load.tcl)
 $(KEYS)/finish: FORCE
 	@$(call key,finish,$(COMMON)|Floorplan|Placement|Finish,flow/finish.tcl flow/load.tcl $(SDC))
 $(KEYS)/gds: FORCE
@@ -54,7 +60,7 @@ FORCE:
 run = mkdir -p $(LOGS) && start=$$(date +%s) && $(2) 2>&1 | tee $(LOGS)/$(1).log && \
       echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log
 
-.PHONY: all synth floorplan scan place cts route droute finish gds picture drop-map bumps check ci ci-function ci-early cases model bench signoff clean
+.PHONY: all synth floorplan scan place cts route droute repair finish gds picture drop-map bumps check ci ci-function ci-early cases model bench signoff clean
 
 all: gds
 .DEFAULT_GOAL := all
@@ -87,8 +93,14 @@ droute: $(DROUTE)
 $(DROUTE): $(ROUTE) $(KEYS)/droute
 	@$(call run,droute,$(OPENROAD) flow/droute.tcl)
 
+repair: $(REPAIR)
+$(REPAIR_EDIT): $(DROUTE) $(KEYS)/repair
+	@$(call run,repair,$(OPENROAD) flow/repair.tcl)
+$(REPAIR): $(REPAIR_EDIT) $(KEYS)/repair_route
+	@$(call run,repair_route,$(OPENROAD) flow/repair_route.tcl)
+
 finish: $(FINAL)
-$(FINAL): $(DROUTE) $(KEYS)/finish
+$(FINAL): $(REPAIR) $(KEYS)/finish
 	@$(call run,finish,$(OPENROAD) flow/finish.tcl)
 
 # Stream the GDS with the platform's layer map, the fakerams left as black boxes

@@ -88,6 +88,11 @@ ANTENNA_ITERATIONS := 5
 # The router runs its full count of iterations and stops early once it has no violation left.
 ROUTE_END_ITER := 64
 
+# Post-route repair
+# The margins cover the difference between the flow's extraction and sign-off's, and the hold margin the few picoseconds that a parent's flat timing reads worse.
+POST_ROUTE_SETUP_MARGIN_PS := 5
+POST_ROUTE_HOLD_MARGIN_PS  := 5
+
 # Finish
 # Rows of SLVT cells need SLVT fill, which the filler refuses to mix (DPL-0050).
 FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL

@@ -1,0 +1,18 @@
+# BANNU-GPM post-route repair routing
+
+set design_input build/bannu_gpm/repair_edit.odb
+source flow/load.tcl
+set report_dir build/bannu_gpm/reports
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# Route the nets that the repair took up
+# Every other net keeps its wires, which the router checks again as it goes.
+detailed_route \
+  -output_drc $report_dir/repair_drc.rpt \
+  -droute_end_iter $::env(ROUTE_END_ITER) \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# Save
+write_db build/bannu_gpm/repair.odb
+puts "repair: wrote build/bannu_gpm/repair.odb"
