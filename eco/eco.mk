@@ -9,39 +9,35 @@ ECO_BUILD ?= build/bannu_gpm_eco
 ECO_ROUNDS := round1
 
 # Repair and routing
-ECO_THREADS         := 4
+ECO_THREADS         := 8
 ECO_SETUP_MARGIN_PS := 0
 ECO_HOLD_MARGIN_PS  := 0
 ECO_REPAIR_TNS      := 100
 ECO_ROUTE_END_ITER  ?= 64
-ECO_TILE_UM         := 10
-ECO_MARGIN_UM       := 10
 
 ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -threads $(ECO_THREADS) -no_init -exit
 ECO_SECTIONS := Kit views|Liberty by corner and flavour|Floorplan|Placement|Clock tree|Routing|Finish
-export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS ECO_ROUTE_END_ITER ECO_TILE_UM ECO_MARGIN_UM
+export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS ECO_ROUTE_END_ITER
 
 # Time each step into its log
 eco_run = mkdir -p $(ECO_BUILD)/logs && start=$$(date +%s) && $(2) 2>&1 | tee $(ECO_BUILD)/logs/$(1).log && \
           echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(ECO_BUILD)/logs/$(1).log
 
-# Build one round: edit, route, splice, finish and report
+# Build one round: edit, route, finish and report
 # Each step is keyed on the content of its scripts and settings, as the main flow's stages are.
 define eco_round
 $(ECO_BUILD)/keys/$(1)_edit: FORCE
 	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/$(1).tcl eco/start.tcl eco/legalise.tcl eco/func.sdc constraints/func.sdc flow/load.tcl eco/eco.mk
 $(ECO_BUILD)/keys/$(1)_route: FORCE
-	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/route.tcl eco/splice_nets.py eco/finish.tcl eco/eco.mk
+	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/route.tcl eco/finish.tcl flow/load.tcl eco/eco.mk
 $(ECO_BUILD)/keys/$(1)_report: FORCE
 	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/report.tcl eco/func.sdc constraints/func.sdc constraints/shift.sdc flow/load.tcl
 $(ECO_BUILD)/$(1)/edit.odb: $(2) $(ECO_BUILD)/keys/$(1)_edit
 	@$$(call eco_run,$(1)_edit,ECO_INPUT=$(2) ECO_EDIT=$$@ ECO_REPORTS=$(ECO_BUILD)/$(1)/reports $(ECO_OPENROAD) eco/$(1).tcl)
 $(ECO_BUILD)/$(1)/bannu_gpm.odb: $(ECO_BUILD)/$(1)/edit.odb $(ECO_BUILD)/keys/$(1)_route
-	@$$(call eco_run,$(1)_route,ECO_EDIT_DEF=$(ECO_BUILD)/$(1)/edit.def ECO_ROUTE_DEF=$(ECO_BUILD)/$(1)/route.def \
+	@$$(call eco_run,$(1)_route,ECO_EDIT=$(ECO_BUILD)/$(1)/edit.odb ECO_ROUTED=$(ECO_BUILD)/$(1)/routed.odb \
 	  ECO_REPORTS=$(ECO_BUILD)/$(1)/reports $(ECO_OPENROAD) eco/route.tcl)
-	@$$(call eco_run,$(1)_splice,python3 eco/splice_nets.py $(ECO_BUILD)/$(1)/edit.def $(ECO_BUILD)/$(1)/route.def \
-	  $(ECO_BUILD)/$(1)/spliced.def)
-	@$$(call eco_run,$(1)_finish,ECO_SPLICED_DEF=$(ECO_BUILD)/$(1)/spliced.def ECO_OUTPUT=$(ECO_BUILD)/$(1) \
+	@$$(call eco_run,$(1)_finish,ECO_ROUTED=$(ECO_BUILD)/$(1)/routed.odb ECO_OUTPUT=$(ECO_BUILD)/$(1) \
 	  ECO_REPORTS=$(ECO_BUILD)/$(1)/reports $(ECO_OPENROAD) eco/finish.tcl)
 $(ECO_BUILD)/$(1)/timing.txt: $(ECO_BUILD)/$(1)/bannu_gpm.odb $(ECO_BUILD)/keys/$(1)_report
 	@$$(call eco_run,$(1)_report_func,ECO_FINAL=$$< ECO_MODE=func ECO_SDC=eco/func.sdc ECO_REPORTS=$(ECO_BUILD)/$(1)/reports \

@@ -88,7 +88,6 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Save the database and its DEF for the routing session
+# Save the database for the routing session
 write_db $edit_output
-write_def [file rootname $edit_output].def
-puts "eco: wrote $edit_output and [file rootname $edit_output].def"
+puts "eco: wrote $edit_output"

@@ -25,8 +25,8 @@ Round  Setup WNS    Setup TNS    Hold WNS    Hold TNS    Touched   SLVT
 How a round runs
 ----------------
 
-A round runs an edit session, a routing session, a splice, a finish
-session and two report sessions. The edit session reads the start's database and
+A round runs an edit session, a routing session, a finish session and two
+report sessions. The edit session reads the start's database and
 SPEF at both corners, reads the ECO constraints, takes out the fill and
 opens an incremental global route. ``repair_timing`` then repairs setup
 by sizing, flavour swaps and buffers, with pin swaps, gate clones and
@@ -38,13 +38,13 @@ global route is closed, and the rows are filled again.
 
 A cell that only changed flavour keeps its footprint and pin shapes, so it
 stays where it is, but the repair drops its nets' wires. The routing
-session reads the edit's DEF, holds every routed net as special wiring in
-tiles around the nets without wires, removes the cells outside those
-tiles, blocks the routing layers there, and routes the nets without
-wires. Their wiring is then spliced into the
-edit's DEF, and the finish session writes the database, DEF, netlist and
-SPEF as the main flow's finish does. Two report sessions time the round in
-each mode with both corners loaded.
+session reads the edit's database and routes in detail every net without
+wires, with every other wire kept, as the base's post-route repair stage
+does. The router needs about 42 GB at 8 threads on this block, so a round
+routes with nothing else on the machine. The finish session writes the
+database, DEF and netlist ahead of extraction, which drops the router's
+patches from the wires in memory, then the SPEF. Two report sessions time
+the round in each mode with both corners loaded.
 
 Trial round on run F
 --------------------
@@ -135,9 +135,10 @@ to one arena, grew at the same pace for each part of the die routed::
    elapsed time = 00:03:25, memory = 10488.49 (MB).
 
 The router therefore keeps memory for every region that it has passed,
-whatever the thread count. All three runs were stopped. The splice and
-finish sessions have therefore not run, and no routed ECO database, GDS,
-SPEF or view of the ECO exists yet.
+whatever the thread count. All three runs were stopped, and no routed ECO
+database, GDS, SPEF or view of the ECO exists yet. Since the tiles saved
+no memory, the routing session is now a plain detailed route of the
+edited database, run alone, as the base's post-route repair routes.
 
 Run F's database has no unrouted net. Of the 1,177 nets that the round
 left without wires, 749 are on added or resized cells, whose wires the
