@@ -18,6 +18,7 @@ PLACE     := $(BUILD)/place.odb
 CTS       := $(BUILD)/cts.odb
 ROUTE     := $(BUILD)/route.odb
 DROUTE    := $(BUILD)/droute.odb
+REPAIR_NAMED := $(BUILD)/repair_named.odb
 REPAIR_EDIT := $(BUILD)/repair_edit.odb
 REPAIR    := $(BUILD)/repair.odb
 FINAL     := $(BUILD)/final/bannu_gpm.odb
@@ -46,6 +47,8 @@ $(KEYS)/route: FORCE
 	@$(call key,route,$(COMMON)|Placement|Clock tree|Routing,flow/route.tcl flow/load.tcl $(SDC))
 $(KEYS)/droute: FORCE
 	@$(call key,droute,$(COMMON)|Placement|Detailed routing|Finish,flow/droute.tcl flow/load.tcl)
+$(KEYS)/repair_extract: FORCE
+	@$(call key,repair_extract,$(COMMON),flow/repair_extract.tcl flow/load.tcl)
 $(KEYS)/repair: FORCE
 	@$(call key,repair,$(COMMON)|Placement|Routing|Post-route repair|Finish,flow/repair.tcl flow/load.tcl $(SDC))
 $(KEYS)/repair_route: FORCE
@@ -60,7 +63,7 @@ FORCE:
 run = mkdir -p $(LOGS) && start=$$(date +%s) && $(2) 2>&1 | tee $(LOGS)/$(1).log && \
       echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log
 
-.PHONY: all synth floorplan scan place cts route droute repair finish gds picture drop-map bumps check ci ci-function ci-early cases model bench signoff clean
+.PHONY: all synth floorplan scan place cts route droute repair finish gds picture clock-slew drop-map bumps check ci ci-function ci-early cases model bench signoff clean
 
 all: gds
 .DEFAULT_GOAL := all
@@ -94,7 +97,9 @@ $(DROUTE): $(ROUTE) $(KEYS)/droute
 	@$(call run,droute,$(OPENROAD) flow/droute.tcl)
 
 repair: $(REPAIR)
-$(REPAIR_EDIT): $(DROUTE) $(KEYS)/repair
+$(REPAIR_NAMED): $(DROUTE) $(KEYS)/repair_extract
+	@$(call run,repair_extract,$(OPENROAD) flow/repair_extract.tcl)
+$(REPAIR_EDIT): $(REPAIR_NAMED) $(KEYS)/repair
 	@$(call run,repair,$(OPENROAD) flow/repair.tcl)
 $(REPAIR): $(REPAIR_EDIT) $(KEYS)/repair_route
 	@$(call run,repair_route,$(OPENROAD) flow/repair_route.tcl)
@@ -116,6 +121,13 @@ $(GDS): $(FINAL) $(KEYS)/gds
 # Draw the routed layout for the record
 picture: $(GDS)
 	$(PYTHON_EXE) scripts/layout_picture.py $(GDS) $(PLATFORM_DIR)/KLayout/asap7.lyp runs/bannu_gpm_route.png
+
+# Report clock pin slew at the typical corner on a database and its SPEF
+SLEW_DB    ?= $(FINAL)
+SLEW_SPEF  ?= $(FINAL:.odb=.spef)
+SLEW_LIMIT_PS ?= 60
+clock-slew:
+	SLEW_DB=$(SLEW_DB) SLEW_SPEF=$(SLEW_SPEF) SLEW_LIMIT_PS=$(SLEW_LIMIT_PS) openroad -threads 4 -no_init -exit scripts/clock_pin_slew.tcl
 
 # Draw the static drop maps of the last sign-off run for the record
 drop-map:
