@@ -1,32 +1,13 @@
 # BANNU-GPM post-route repair
 
-set design_input build/bannu_gpm/droute.odb
+set design_input build/bannu_gpm/repair_named.odb
 source flow/load.tcl
 set block [ord::get_db_block]
 set report_dir build/bannu_gpm/reports
-set repair_dir build/bannu_gpm/repair
-file mkdir $repair_dir
-
-# Give each instance named like a net a name of its own
-# A Verilog module keeps nets and instances in one name space, and a SPEF node name such as NET:15 reads as a pin of an instance NET, so neither file can hold both.
-set renamed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$block findNet $name] eq "NULL"} continue
-  set new ${name}_cell
-  while {[$block findInst $new] ne "NULL" || [$block findNet $new] ne "NULL"} {
-    append new _
-  }
-  $inst rename $new
-  incr renamed
-}
-puts "repair: $renamed instances named like a net renamed"
 
 # Time the routed wires at each corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $repair_dir/droute.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $repair_dir/droute.spef
+  read_spef -corner $corner build/bannu_gpm/repair_named.spef
 }
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
@@ -68,6 +49,13 @@ proc ::design_is_routed {args} {
   return 0
 }
 est::set_parasitics_src placement
+
+# Repair slew and capacitance
+# Run G's sign-off found a placement buffer driving 55 loads at 460 ps of slew, against 320 ps. Case analysis hides scan_en from repair, so it is freed for this step as at global route.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+report_slack "after slew repair"
 
 # Repair setup by sizing, flavour swap and buffering
 # Pin swaps, gate clones and buffer removal would move loads between routed nets, whose old wires would then short, so they are barred.
