@@ -118,3 +118,140 @@ against the upper SRAM's obstruction::
 
 The floorplan places these pairs edge to edge. A gap between the stacked
 SRAMs removes the cause, and goes into the next run's floorplan.
+
+Finish and the name clash
+-------------------------
+
+The finish stage wrote the database, netlist, SPEF and GDS on the
+router's result. Its timing read setup -35.4 ps and hold -48.2 ps, and the
+first sign-off run on it stopped in every netlist check::
+
+   ERROR: Cannot add cell `\clk_free_0' because a signal with the same
+   name was already created
+
+The clock tree script named each of its placed buffers after the net that
+the buffer drives. A Verilog module keeps nets and instances in one name
+space, so the netlist could not be read, and a SPEF node such as
+``clk_tap_7:287`` reads as pin 287 of the instance ``clk_tap_7``, so the
+finish's timer dropped those clock nets' parasitics::
+
+   [WARNING STA-1652] bannu_gpm.spef line 1163535, pin clk_tap_7:287 not found.
+
+The finish's slack is therefore not a figure of run G. The 172 buffers are
+renamed in the post-route repair stage below, and the clock tree script
+names its buffers apart from their nets from the next run on.
+
+Post-route repair
+-----------------
+
+The post-route repair stage runs in three sessions on the routed
+database: the first renames every instance that shares a net's name,
+saves the database and extracts it; the second reads the saved database
+and the SPEF at both corners, repairs setup by sizing, flavour swaps and
+buffers (no pin swaps, gate clones or buffer removal, which would leave
+old wires on moved pins), repairs hold with the ``HB`` delay cells,
+legalises only the added and resized cells and takes up their nets'
+wires; the third routes those nets in detail with every other wire kept.
+
+The first attempt extracted and repaired in one session. Extraction drops
+the router's patches from the wires in memory, so the saved database held
+832 patch rectangles where the routed one held 246,505, and the router
+found 1,282,807 violations a fifth of the way into its first iteration, at
+47.4 GB. It was stopped. The stage now saves the database ahead of
+extraction and repairs from that copy (242,480 patches kept).
+
+The repair session timed the routed wires with the flow's timer, both
+corners loaded:
+
+==============  ==========  ==========  ===========
+Figure          Routed      After       After hold
+                            setup       repair
+                            repair
+==============  ==========  ==========  ===========
+Setup WNS       -12.6 ps    +6.3 ps     +6.3 ps
+Setup TNS       -47.3 ps    0.0 ps      0.0 ps
+Hold WNS        -58.8 ps    -58.8 ps    +5.0 ps
+Hold TNS        -5,035 ps   -5,035 ps   0.0 ps
+==============  ==========  ==========  ===========
+
+Setup repair resized six cells and added two buffers for 23 endpoints.
+Hold repair found 3,040 endpoints below the 5 ps margin, led by the SRAM
+write data from the AXI registers (``u_mask_1.u_mem/wd_in[23]``): at the
+fast corner the SRAM branches, whose latency is mostly wire, arrive about
+110 ps after the AXI flops, while the tree was levelled at the slow
+corner. The repair took up the wires of 5,984 nets. The database held
+2,990 new cells where the repair's own lines report 731 buffers; the
+difference was not traced.
+
+The routing session then ran alone at 8 threads. Its first iteration took
+84 minutes at a peak of 44.6 GB and left 8,930 violations, where the
+changed nets met the kept wires; the second iteration had brought them to
+6,871 at 70% after another hour::
+
+   [INFO DRT-0199]   Number of violations = 8930.
+   [INFO DRT-0267] cpu time = 10:45:39, elapsed time = 01:24:12, memory = 42420.32 (MB), peak = 44623.50 (MB)
+       Completing 70% with 6871 violations.
+
+At that pace the route would not have finished, been signed off and been
+recorded within the session, so it was stopped at 19:50 and the machine
+given to a full sign-off run of the routed database as renamed, before
+repair (below). The repair stage's edit is kept; its routing session is
+the first step of the next session. A plain detailed route on this
+block costs about as much as the main flow's: every worker checks its
+region again, however few nets changed.
+
+After the sign-off run below found 86 pins over the slew limit, the
+repair stage runs ``repair_design`` ahead of timing repair. Its edit was
+run again and buffered 12 nets (13 buffers), then reached the same slack:
+setup +6.3 ps and hold +5.0 ps in the flow's timer, 3,003 cells added and
+the wires of 6,005 nets taken up. Its routing session has not run.
+
+Sign-off on the routed database
+-------------------------------
+
+``signoff run signoff/bannu_gpm.toml --record`` (signoff 1.6d) judged the
+routed database as renamed by the repair stage's first session, with the
+GDS of the finish stage, whose geometry the renaming does not change.
+``runs/signoff.csv`` holds its record.
+
+===========  ========  ================================================
+Check        Result    Figure or cause
+===========  ========  ================================================
+lvs          pass      metal and vias traced to the cells' pins
+drc          pass      no rule beyond those that stock blocks break
+ir           pass      1.86% VDD, 1.64% VSS, worst at ``u_p0s_3``
+clocks       pass      register and SRAM clock pins at most 54.4 ps at TT
+slack        open      setup -12.6 ps at SS (10 endpoints); hold -58.8 ps
+                       at FF (736 endpoints), SRAM write data
+electrical   open      86 pins on seven nets over 320 ps, worst 463 ps
+rtl          open      928 of 19,528 registers and 144 SRAM inputs differ
+routing      open      3 M4 spacing violations at the stacked SRAM edges
+===========  ========  ================================================
+
+Every functional check passed on the routed netlist: bench 16 of 16,
+gate-level 24 of 24, coverage, mutants, equivalence, structure and
+crossings. The drop maps are ``runs/bannu_gpm_drop_vdd.png`` and
+``runs/bannu_gpm_drop_vss.png`` (``make drop-map``); the worst points are
+the south-east partition 0 stores and the mask table in the north-east,
+then the rows around the SRAM clock buffers at the south edge::
+
+   drop_map: 1.86% at (328.5, 26.1) u_p0s_3.u_mem
+   drop_map: 1.71% at (297.8, 26.1) u_p0s_2.u_mem
+   drop_map: 1.49% at (297.8, 230.2) u_mask_0.u_mem
+
+The grid trial on run F's database (G9) had read 2.88% on VDD; run G's
+spread placement and its own activity give 1.86%.
+
+The worst slew is one placement buffer (``BUFx10``) driving 55 AO cells
+across the band, with 37 of the 86 pins; the next three nets carry 16, 10
+and 9. ``make clock-slew`` on the same database read 20,130 register and
+macro clock pins at most 54.4 ps at TT, and 120 inputs of tree buffers
+over 60 ps on 35 nets, the worst the trunk's quadrant buffers at 170.6 ps;
+the clocks check passed with them, so its limit was read on register and macro pins.
+
+The register comparison found 202 RTL registers without a partner in the
+netlist, ``u_search.u_best.cost[4][*]`` among them, and 50 netlist
+registers without one in the RTL, ``u_interp.state`` and
+``u_fetch.queue_count`` among them; the 924 registers whose next state
+could not be matched are fed by these. Which synthesis step merges or
+renames them is not found yet.

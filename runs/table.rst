@@ -18,6 +18,9 @@ F    8462da4  sign-off    -20.4     -257.3    -13.2  --        11,818  141,468  
 G    34c52b5  placement   -0.0      -0.0      --     0         --      125,880  density 0.45, padding, tie per load
 G    ea884b6  clock tree  -80.1     -7,818.9  -3.3   --        --      133,289  placed trunk, 296 gate copies
 G    8c59aed  global rt.  -4.3      -67.5     -1.5   0         --      134,551  setup buffering, 416 buffers
+G    8c59aed  det. route  --        --        --     --        3       134,551  64 iterations, 6 h 45 min alone
+G    4a51866  sign-off    -12.6     -47.3     -58.8  --        3       134,551  renamed routed database
+G    4a51866  repair      +6.3      0.0       +5.0   --        --      137,554  edit only, flow timer, not routed
 ===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
 
 Run F's clock tree stage repaired setup from -174.7 ps (clock gate
