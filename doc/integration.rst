@@ -13,7 +13,8 @@ The ports and their protocols are in the interface document, and the
 function in the specification.
 
 Figures marked *run F* come from run F, a routed database of the base
-that is not closed (its detailed route is unfinished). They show the
+that is not closed (its detailed route is unfinished). Figures marked
+*run G* come from run G's routed database before its post-route repair. They show the
 order of magnitude and will change. A figure that must wait for the
 closed base is marked "to be measured on the closed base".
 
@@ -159,20 +160,19 @@ Bump pad                     16 um, joined to the M9 straps of its own rail
 Grid inside the block        M1 and M2 rails, 0.22 um M8 strips on every
                              rail line, M9 straps on a 2.92 um pitch a rail
 Static drop limit            3% of the supply (21 mV) on each rail
-Power on the workload        157.2 mW at TT, 0.7 V (run F, estimate)
-Supply current               about 224 mA a rail at TT (run F, estimate)
-Drop, worst cell             2.9% on VDD with the present grid on run F's
-                             layout and power (trial), 54.7% with run F's
-                             own grid
-Drop, average                0.4% on VDD (same trial)
+Power on the workload        160.5 mW at TT, 0.7 V (run G, estimate)
+Supply current               about 229 mA a rail at TT (run G, estimate)
+Drop, worst cell             1.86% on VDD, 1.64% on VSS (run G, routed,
+                             before repair, estimate)
+Drop, average                0.39% on VDD (2.7 mV, same run)
 ===========================  =============================================
 
 The 3% limit is this block's share of the drop. It is measured from the
 bump pads to the cells, with the grid fed only at the pads, and the drop
 in your package, bumps and wiring up to the pads comes on top of it. Run
 F missed the limit because its M9 straps alone fed the bank columns that
-no bump covers. The present mesh was tried on run F's layout and power
-only, and the specification's section on the power grid derives it. The
+no bump covers. The present mesh, which the specification's section on
+the power grid derives, passed sign-off's drop check on run G. The
 power assumes
 2.5 mW for each active 256 x 128 SRAM and 1.5 mW for each other active
 SRAM, since the SRAMs have no power model. The drop and the supply
@@ -249,10 +249,12 @@ power is an estimate for the same reason.
 The following was not yet run or is not yet met when these notes were
 written:
 
-* The base is not closed. Its detailed route, DRC, LVS, supply drop,
-  setup and hold, and clock targets are open, and every run F figure
-  above is to be measured on the closed base. The grid and clock tree
-  have changed since run F.
+* The base is not closed. On run G, LVS, DRC, the supply drop and the
+  clocks check pass; setup and hold, slew on seven nets, three router
+  violations, the register comparison with the RTL, the clock insertion
+  delay (459.6 ps at SS) and the ``axi_clk`` balance are open. Every run
+  F figure above is to be measured on the closed base, since the grid and
+  clock tree have changed since run F.
 * The ECO's first round has been tried on run F's database only, up to
   its routing step, and the ECO run record gives its figures. There is
   no routed ECO database yet, so the ECO views and every ECO figure are

@@ -187,24 +187,24 @@ four_state_reset       unknown control outputs after reset   none
 eco_disturbance        cells touched or added in a round     4% of its start
 =====================  ====================================  ====================
 
-The latest figures come from run F's final database
-(``build/bannu_gpm/final/``: the routed and filled database, its SPEF from
-``extract_parasitics`` and the netlist from ``write_verilog``), written by
-``make gds`` at commit 8462da4 and measured by ``make own-checks``. The
-route of run F is unfinished (11,818 router violations), so its
-extraction is an estimate of the finished one.
+The latest figures come from run G's routed database before the
+post-route repair (``build/bannu_gpm/final/``: the detailed route of commit
+8c59aed with its instances renamed by the repair stage's first session,
+its SPEF from ``extract_parasitics`` and the netlist from
+``write_verilog``), measured by ``make own-checks`` at commit a85a56c.
 
 ==================  ==============================================  ========  ==========================
 Check               Latest figures                                  Verdict   Views
 ==================  ==============================================  ========  ==========================
-clock_latency_skew  ``clk`` insertion 383.4 ps, ``axi_clk``         FAIL      final database and SPEF
-                    312.2 ps, ``clk`` skew 96.1 ps, balance
-                    25.7 ps, all at slow
-utilization_aspect  starting 52.1%, aspect 1.399, final 54.4%       PASS      floorplan and final
+clock_latency_skew  ``clk`` insertion 459.6 ps, ``axi_clk``         FAIL      final database and SPEF
+                    384.5 ps at slow; ``clk`` skew 69.2 ps and
+                    balance 64.6 ps at fast
+utilization_aspect  starting 52.3%, aspect 1.399, final 55.1%       PASS      floorplan and final
                                                                               databases
-slvt_share          6.05% (7,856 of 129,787 cells)                  PASS      final database
-scan_shift_sim      chains of 2,381 (seven), 2,380 and 141 flops,   PASS      final netlist
-                    all 19,188 scan flops chained, no faults
+slvt_share          5.77% (7,770 of 134,551 cells)                  PASS      final database
+scan_shift_sim      eight chains of 2,379 or 2,380 flops and one    PASS      final netlist
+                    of 140, all 19,175 scan flops chained, no
+                    faults
 four_state_reset    no unknown control output of 17 on the RTL or   PASS      RTL, final netlist
                     the netlist
 ==================  ==============================================  ========  ==========================
