@@ -94,7 +94,7 @@ $(ROUTE): $(CTS) $(KEYS)/route
 
 droute: $(DROUTE)
 $(DROUTE): $(ROUTE) $(KEYS)/droute
-	@$(call run,droute,$(OPENROAD) flow/droute.tcl)
+	@$(call run,droute,openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute.tcl)
 
 repair: $(REPAIR)
 $(REPAIR_NAMED): $(DROUTE) $(KEYS)/repair_extract
@@ -102,7 +102,7 @@ $(REPAIR_NAMED): $(DROUTE) $(KEYS)/repair_extract
 $(REPAIR_EDIT): $(REPAIR_NAMED) $(KEYS)/repair
 	@$(call run,repair,$(OPENROAD) flow/repair.tcl)
 $(REPAIR): $(REPAIR_EDIT) $(KEYS)/repair_route
-	@$(call run,repair_route,$(OPENROAD) flow/repair_route.tcl)
+	@$(call run,repair_route,openroad -threads $(ROUTE_THREADS) -no_init -exit flow/repair_route.tcl)
 
 finish: $(FINAL)
 $(FINAL): $(REPAIR) $(KEYS)/finish

@@ -92,6 +92,8 @@ ANTENNA_ITERATIONS := 5
 # Detailed routing
 # The router runs its full count of iterations and stops early once it has no violation left.
 ROUTE_END_ITER := 64
+# The router alone takes 14 of the 15 cores: memory rises about 0.3 GB a thread over its 40 GB or more.
+ROUTE_THREADS  := 14
 
 # Post-route repair
 # The margins cover the difference between the flow's extraction and sign-off's, and the hold margin the few picoseconds that a parent's flat timing reads worse.

@@ -2,6 +2,7 @@
 
 set design_input build/bannu_gpm/repair_edit.odb
 source flow/load.tcl
+set_thread_count $::env(ROUTE_THREADS)
 set report_dir build/bannu_gpm/reports
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
