@@ -44,7 +44,7 @@ $(KEYS)/place: FORCE
 $(KEYS)/cts: FORCE
 	@$(call key,cts,$(COMMON)|Placement|Clock tree,flow/cts.tcl flow/load.tcl $(SDC))
 $(KEYS)/route: FORCE
-	@$(call key,route,$(COMMON)|Placement|Clock tree|Routing,flow/route.tcl flow/load.tcl $(SDC))
+	@$(call key,route,$(COMMON)|Placement|Clock tree|Routing|Route hold margins,flow/route.tcl flow/load.tcl $(SDC))
 $(KEYS)/droute: FORCE
 	@$(call key,droute,$(COMMON)|Placement|Detailed routing|Finish,flow/droute.tcl flow/load.tcl)
 $(KEYS)/repair_extract: FORCE

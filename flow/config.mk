@@ -89,6 +89,13 @@ ROUTE_ADJUSTMENT   := M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2
 ROUTE_SETUP_BUFFER_PERCENT := 5
 ANTENNA_ITERATIONS := 5
 
+# Route hold margins
+# Run G's extraction read hold at FF up to 85 ps below the global-route estimate at SRAM inputs, where the
+# levelled SRAM branches run apart at the fast corner, and up to 29 ps below elsewhere; 845 endpoints missed.
+# Repair at global route keeps these margins so that the routed database needs no added cell.
+ROUTE_HOLD_MARGIN_PS     := 30
+ROUTE_SRAM_HOLD_EXTRA_PS := 60
+
 # Detailed routing
 # The router runs its full count of iterations and stops early once it has no violation left.
 ROUTE_END_ITER := 64
@@ -99,6 +106,7 @@ ROUTE_THREADS  := 14
 # The margins cover the difference between the flow's extraction and sign-off's, and the hold margin the few picoseconds that a parent's flat timing reads worse.
 POST_ROUTE_SETUP_MARGIN_PS := 5
 POST_ROUTE_HOLD_MARGIN_PS  := 5
+POST_ROUTE_SWAP_PASSES     := 4
 
 # Finish
 # Rows of SLVT cells need SLVT fill, which the filler refuses to mix (DPL-0050).

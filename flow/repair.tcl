@@ -50,6 +50,18 @@ proc ::design_is_routed {args} {
 }
 est::set_parasitics_src placement
 
+# Repair setup by flavour swaps first
+# An LVT cell and its SLVT twin differ only in the implant layers, so a swap keeps every wire. When swaps close setup and hold is met, the stage adds and moves nothing and the routing session keeps the routes.
+for {set pass 1} {$pass <= $::env(POST_ROUTE_SWAP_PASSES)} {incr pass} {
+  set before [sta::worst_slack_cmd max]
+  if {$before >= [sta::time_ui_sta $::env(POST_ROUTE_SETUP_MARGIN_PS)]} break
+  repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN_PS) -repair_tns 100 \
+    -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_size_down -skip_last_gasp
+  report_slack "after swap pass $pass"
+  if {[sta::worst_slack_cmd max] <= $before} break
+}
+
 # Repair slew and capacitance
 # Run G's sign-off found a placement buffer driving 55 loads at 460 ps of slew, against 320 ps. Case analysis hides scan_en from repair, so it is freed for this step as at global route.
 unset_case_analysis [get_ports scan_en]
@@ -57,7 +69,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 report_slack "after slew repair"
 
-# Repair setup by sizing, flavour swap and buffering
+# Repair what setup is left by sizing, flavour swap and buffering
 # Pin swaps, gate clones and buffer removal would move loads between routed nets, whose old wires would then short, so they are barred.
 repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN_PS) -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

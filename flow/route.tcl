@@ -39,7 +39,16 @@ set before [llength [$block getInsts]]
 foreach cell $::env(HOLD_CELLS) {
   unset_dont_use [get_lib_cells */$cell]
 }
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 30
+# The repair keeps the margins of the estimate's measured error, and the SRAM clock pins a further margin by their own hold uncertainty.
+# A pin's uncertainty replaces its clock's, so the pins take the constraints' figure for clk plus the extra margin.
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk\]} [read [open constraints/func.sdc]] -> clock_hold]} {
+  error "route: no hold uncertainty for clk in constraints/func.sdc"
+}
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+puts "route: [llength $sram_clock_pins] SRAM clock pins at [expr {$clock_hold + $::env(ROUTE_SRAM_HOLD_EXTRA_PS)}] ps of hold uncertainty for repair"
+set_clock_uncertainty -hold [expr {$clock_hold + $::env(ROUTE_SRAM_HOLD_EXTRA_PS)}] $sram_clock_pins
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN_PS) -max_buffer_percent 30
+unset_clock_uncertainty -hold $sram_clock_pins
 foreach cell $::env(HOLD_CELLS) {
   set_dont_use [get_lib_cells */$cell]
 }
