@@ -106,7 +106,9 @@ ROUTE_THREADS  := 14
 # The margins cover the difference between the flow's extraction and sign-off's, and the hold margin the few picoseconds that a parent's flat timing reads worse.
 POST_ROUTE_SETUP_MARGIN_PS := 5
 POST_ROUTE_HOLD_MARGIN_PS  := 5
+# Flavour swaps keep every wire, so they aim higher: run G's repaired database read +6.3 ps in the flow's timer and -6.5 ps in sign-off's.
 POST_ROUTE_SWAP_PASSES     := 4
+POST_ROUTE_SWAP_MARGIN_PS  := 20
 
 # Finish
 # Rows of SLVT cells need SLVT fill, which the filler refuses to mix (DPL-0050).

@@ -54,8 +54,8 @@ est::set_parasitics_src placement
 # An LVT cell and its SLVT twin differ only in the implant layers, so a swap keeps every wire. When swaps close setup and hold is met, the stage adds and moves nothing and the routing session keeps the routes.
 for {set pass 1} {$pass <= $::env(POST_ROUTE_SWAP_PASSES)} {incr pass} {
   set before [sta::worst_slack_cmd max]
-  if {$before >= [sta::time_ui_sta $::env(POST_ROUTE_SETUP_MARGIN_PS)]} break
-  repair_timing -setup -setup_margin $::env(POST_ROUTE_SETUP_MARGIN_PS) -repair_tns 100 \
+  if {$before >= [sta::time_ui_sta $::env(POST_ROUTE_SWAP_MARGIN_PS)]} break
+  repair_timing -setup -setup_margin $::env(POST_ROUTE_SWAP_MARGIN_PS) -repair_tns 100 \
     -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp
   report_slack "after swap pass $pass"

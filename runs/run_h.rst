@@ -21,7 +21,53 @@ Registers keep their RTL       928 of 19,528 registers differ from the RTL     s
 names
 Nets split at 24 loads,        463 ps of wire slew on a buffer with 55         placement and route
 20% slew margin                loads, where estimates met 320 ps               repair
+Hold repair at global route    845 endpoints missed hold at FF after           ``Route hold margins``,
+keeps 30 ps, SRAM clock pins   detailed route, up to 85 ps below the           global route
+90 ps                          global-route estimate (below)
+Post-route repair swaps        any added cell costs a detailed route of the    post-route repair
+flavours first, keeps the      whole die (6 h 44 min in run G)
+routes when it took up no
+wire
+Detailed route at 14 threads   6 h 11 min at 8 threads; memory grows about     detailed route
+                               0.3 GB a thread
+Constant outputs no longer     the new synthesis keeps registers that hold 0,  ``signoff/bannu_gpm.toml``
+allowed                        so no output is a constant; ``structure``
+                               passes 7 of 7 on run H's placed netlist
 =============================  ==============================================  ===========================
+
+Hold: estimate against extraction
+---------------------------------
+
+Run G's routing stage repaired hold to -1.5 ps on global-route estimates,
+and its extracted database then read -58.8 ps at FF. The same databases
+were timed again with both corners, func mode: the global route rerun on
+the routing stage's output with its estimates, and the routed database
+with its extraction (scratch scripts, not in the flow).
+
+==================================  ==============  ============
+Endpoint class (FF, func)           Violations      Largest gap,
+                                    after routing   estimate to
+                                                    extraction
+==================================  ==============  ============
+SRAM data and address inputs        248             85.4 ps
+Template slot shift (``g_slot``)    468             21.8 ps
+Other registers                     129             28.9 ps
+==================================  ==============  ============
+
+The worst path, ``u_axi.held_data[23]`` to ``u_mask_1.u_mem/wd_in[23]``,
+shows the cause. The two long ``clk`` trunk wires (130 um on M5 from the
+root buffer, and the wire to the quadrant buffer) read 54 and 55 ps
+extracted against 32 and 33 ps estimated, with the same layers in the
+guides and the router's wires; the extractor lumps each run into one
+resistor with its coupling at the far node. The ``axi_clk`` branch read
+about 25 ps earlier extracted, since the estimate's capacitance per
+micron is above the extraction's on short wires. The SRAM branch then
+captures late against launches from other branches.
+
+A 30 ps margin at the routing stage would have covered every non-SRAM
+miss, and 90 ps every SRAM miss. The SRAM inputs take their extra 60 ps
+as a hold uncertainty on the 23 SRAM clock pins, set for the repair only,
+so that the other 33,000 endpoints do not pay it.
 
 Register comparison
 -------------------
