@@ -18,6 +18,10 @@ for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES)} {incr pass} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(ECO_REPAIR_TNS) \
     -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp -verbose
+  # A swap keeps the wires, so the start's extraction still holds for every net; the repair had put estimates on the swapped cells' nets.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $start_spef
+  }
   report_slack "after swap pass $pass"
   set after [sta::worst_slack_cmd max]
   if {$after >= 0 || $after <= $before} break

@@ -58,6 +58,10 @@ for {set pass 1} {$pass <= $::env(POST_ROUTE_SWAP_PASSES)} {incr pass} {
   repair_timing -setup -setup_margin $::env(POST_ROUTE_SWAP_MARGIN_PS) -repair_tns 100 \
     -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp
+  # A swap keeps the wires, so the extraction still holds for every net; the repair had put estimates on the swapped cells' nets.
+  foreach corner {slow fast} {
+    read_spef -corner $corner build/bannu_gpm/repair_named.spef
+  }
   report_slack "after swap pass $pass"
   if {[sta::worst_slack_cmd max] <= $before} break
 }

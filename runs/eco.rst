@@ -22,6 +22,36 @@ Round  Setup WNS    Setup TNS    Hold WNS    Hold TNS    Touched   SLVT
 1      --           --           --          --          --        --
 =====  ===========  ===========  ==========  ==========  ========  =======
 
+Trial on run G's repaired database
+----------------------------------
+
+Round 1 ran with ``make eco`` on a copy of run G's repaired final database
+(``ECO_START`` and ``ECO_BUILD`` pointed at scratch folders), which misses
+setup by 6.5 ps at the base period and is not a closed base. Figures are
+the round's own timer at 888.9 ps, func mode, both corners, on the
+start's extraction; the SRAM paths rest on typical-only views
+(estimates).
+
+=========================  ===========  ===========  ==========
+Step                       Setup WNS    Setup TNS    Hold WNS
+                           at SS (ps)   at SS (ps)   at FF (ps)
+=========================  ===========  ===========  ==========
+Start                      -43.5        -2,804.2     +2.8
+Swap pass 1                -30.1        -411.9       +2.8
+Swap pass 2                -16.0        -101.0       +2.8
+Swap pass 3 (round end)    -16.1        -44.3        +2.8
+Report on the round's      -16.1        -44.3        +2.8
+own extraction
+=========================  ===========  ===========  ==========
+
+The round swapped 389 cells (0.28% of 137,554), added, resized and moved
+none, took up no wire and routed nothing; its routing session kept every
+route. The first attempt of this trial timed the swapped cells' nets on
+placement estimates between passes, read -13.0 ps after pass 1 where the
+extraction then read -30.1 ps, and stopped. Each pass now reads the
+start's SPEF again before it measures, since a swap keeps the wires.
+The 16.1 ps left needs sizing or buffers, that is a routing round.
+
 How a round runs
 ----------------
 
