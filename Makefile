@@ -17,6 +17,7 @@ SCAN      := $(BUILD)/scan.odb
 PLACE     := $(BUILD)/place.odb
 CTS       := $(BUILD)/cts.odb
 ROUTE     := $(BUILD)/route.odb
+DROUTE_FIRST := $(BUILD)/droute_first.odb
 DROUTE    := $(BUILD)/droute.odb
 REPAIR_NAMED := $(BUILD)/repair_named.odb
 REPAIR_EDIT := $(BUILD)/repair_edit.odb
@@ -63,7 +64,7 @@ FORCE:
 run = mkdir -p $(LOGS) && start=$$(date +%s) && $(2) 2>&1 | tee $(LOGS)/$(1).log && \
       echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log
 
-.PHONY: all synth floorplan scan place cts route droute repair finish gds picture clock-slew drop-map bumps check ci ci-function ci-early cases model bench signoff clean
+.PHONY: all synth floorplan scan place cts route droute-first droute repair finish gds picture clock-slew drop-map bumps check ci ci-function ci-early cases model bench signoff clean
 
 all: gds
 .DEFAULT_GOAL := all
@@ -92,9 +93,12 @@ route: $(ROUTE)
 $(ROUTE): $(CTS) $(KEYS)/route
 	@$(call run,route,$(OPENROAD) flow/route.tcl)
 
+droute-first: $(DROUTE_FIRST)
 droute: $(DROUTE)
-$(DROUTE): $(ROUTE) $(KEYS)/droute
-	@$(call run,droute,openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute.tcl)
+$(DROUTE_FIRST): $(ROUTE) $(KEYS)/droute
+	@$(call run,droute_first,DROUTE_PART=first openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute.tcl)
+$(DROUTE): $(DROUTE_FIRST) $(KEYS)/droute
+	@$(call run,droute,DROUTE_PART=rest openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute.tcl)
 
 repair: $(REPAIR)
 $(REPAIR_NAMED): $(DROUTE) $(KEYS)/repair_extract

@@ -92,13 +92,18 @@ ANTENNA_ITERATIONS := 5
 # Route hold margins
 # Run G's extraction read hold at FF up to 85 ps below the global-route estimate at SRAM inputs, where the
 # levelled SRAM branches run apart at the fast corner, and up to 29 ps below elsewhere; 845 endpoints missed.
-# Repair at global route keeps these margins so that the routed database needs no added cell.
-ROUTE_HOLD_MARGIN_PS     := 30
-ROUTE_SRAM_HOLD_EXTRA_PS := 60
+# Repair on global-route estimates with margins of 30 ps (SRAM clock pins 90 ps) and of 10 ps (85 ps) had
+# 22,583 and 7,312 endpoints to fix and had not finished after 50 and 40 minutes, so the margins are 0 here
+# and the post-route repair fixes hold on the extraction.
+ROUTE_HOLD_MARGIN_PS     := 0
+ROUTE_SRAM_HOLD_EXTRA_PS := 0
 
 # Detailed routing
 # The router runs its full count of iterations and stops early once it has no violation left.
 ROUTE_END_ITER := 64
+# Iterations 0 and 1 take half of the router's time (3 h 2 min of run G's 6 h at 8 threads), so the
+# route is saved after them (end iteration 1) and goes on from the saved wires, and a session can hold each part.
+DROUTE_FIRST_END_ITER := 1
 # The router alone takes 14 of the 15 cores: memory rises about 0.3 GB a thread over its 40 GB or more.
 ROUTE_THREADS  := 14
 
