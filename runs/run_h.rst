@@ -21,14 +21,16 @@ Registers keep their RTL       928 of 19,528 registers differ from the RTL     s
 names
 Nets split at 24 loads,        463 ps of wire slew on a buffer with 55         placement and route
 20% slew margin                loads, where estimates met 320 ps               repair
-Hold repair at global route    845 endpoints missed hold at FF after           ``Route hold margins``,
-keeps 30 ps, SRAM clock pins   detailed route, up to 85 ps below the           global route
-90 ps                          global-route estimate (below)
+Hold margins at global route   845 endpoints missed hold at FF after           ``Route hold margins``,
+tried, left at 0               detailed route, up to 85 ps below the           global route
+                               global-route estimate; the margin trials did
+                               not finish (below)
 Post-route repair swaps        any added cell costs a detailed route of the    post-route repair
 flavours first, keeps the      whole die (6 h 44 min in run G)
 routes when it took up no
 wire
-Detailed route at 14 threads   6 h 11 min at 8 threads; memory grows about     detailed route
+Detailed route at 14 threads,  6 h at 8 threads, more than a session holds     detailed route
+in two parts                   with repair and sign-off; memory grows about
                                0.3 GB a thread
 Constant outputs no longer     the new synthesis keeps registers that hold 0,  ``signoff/bannu_gpm.toml``
 allowed                        so no output is a constant; ``structure``
@@ -65,9 +67,39 @@ micron is above the extraction's on short wires. The SRAM branch then
 captures late against launches from other branches.
 
 A 30 ps margin at the routing stage would have covered every non-SRAM
-miss, and 90 ps every SRAM miss. The SRAM inputs take their extra 60 ps
-as a hold uncertainty on the 23 SRAM clock pins, set for the repair only,
-so that the other 33,000 endpoints do not pay it.
+miss, and 90 ps every SRAM miss. The routing stage can give the SRAM
+inputs their extra margin as a hold uncertainty on the 23 SRAM clock
+pins, set for the repair only (``ROUTE_SRAM_HOLD_EXTRA_PS``). Three margin
+trials ran on run H's clock-tree database at 8 threads (the first alone,
+the other two side by side):
+
+==================  =============  ===============================
+Margins             Endpoints to   Hold repair
+(all, SRAM pins)    repair
+==================  =============  ===============================
+30 ps, 90 ps        22,583         not finished after 50 min
+10 ps, 85 ps        7,312          not finished after 40 min
+0 ps, 83 ps         1,983          not finished after 40 min
+==================  =============  ===============================
+
+The repair times each change on global-route estimates, which is slow
+here, and the SRAM inputs need about three delay cells each for 80 ps.
+The margins are therefore 0, as in run G, and hold is repaired after
+the detailed route on the extraction, where the post-route repair's own
+detailed route follows.
+
+Detailed route in two parts
+---------------------------
+
+A trial on the routed unit (``gpm_search_seq``, 4 threads) routed
+iterations 0 and 1 (72 s), saved, and went on from the saved wires
+(65 s, against about 15 s for the rest of one unbroken route): the first
+three iterations of the second part left the 73 violations as they were,
+and the fourth cleared them. The split costs time, but each part fits a
+session: on the block, iterations 0 and 1 took 3 h 2 min of run G's 6 h
+at 8 threads. The same trial took up the wires of 30 nets on the routed
+unit and routed again: 54 s, every net routed, the first iteration at 16 s
+against 37 s from nothing.
 
 Register comparison
 -------------------
@@ -141,3 +173,23 @@ pin edges, the long nets and the 40 GB working set are untested
 suspects. Memory on the unit grew about 0.15 GB a thread from 4 to 6
 threads; the block's share a thread was not measured, so the block stays
 at 8 threads.
+
+Checks on the placed database
+-----------------------------
+
+``signoff run`` (signoff 1.6d) ran these checks on run H's databases
+before routing, from a copy of ``signoff/bannu_gpm.toml`` whose ``odb``
+named ``place.odb`` (partial runs, not recorded):
+
+===========  ===============  ==========================================
+Check        Result           Note
+===========  ===============  ==========================================
+rtl          pass, 6 of 6     every register paired with the RTL
+equiv        pass, 6 of 6     compared with ``scan_en`` = 0
+gatesim      pass, 24 of 24   the synthesis netlist
+structure    pass, 7 of 7     after the constant-output allowances went
+size         pass, 2 of 2     119,490 cells from synthesis
+placement    pass, 4 of 4
+crossings    pass, 3 of 3
+macros       pass, 15 of 15
+===========  ===============  ==========================================
