@@ -200,3 +200,18 @@ round destroys, 422 are on cells that only changed flavour, whose wires
 the repair itself dropped, and 6 are on none of these. They spread over
 most of the die. The routing step needs a session with at least 40 GB
 free, as the main flow's detailed route has.
+
+Views trial
+-----------
+
+``make views-base`` ran on a copy of run G's repaired final database
+(``VIEW_BASE`` and ``VIEWS_BUILD`` pointed at scratch folders) in about
+six minutes at 4 threads. It wrote the GDS, the LEF abstract (142 kB),
+the netlist, the Liberty of the slow, typical and fast corners, each in a
+session of its own with only that corner's cell views, the SPEF under
+each corner's name, the SDC of both modes and the notes. The corners
+stay apart: the first entry of ``pred_data[0]``'s rising clock-to-output
+table reads 572.1, 457.9 and 396.8 ps at slow, typical and fast. These
+figures rest on the SRAMs' typical-only views and are estimates. The ECO
+database's views have not been written, since no round has run on a
+closed base.
