@@ -193,3 +193,24 @@ placement    pass, 4 of 4
 crossings    pass, 3 of 3
 macros       pass, 15 of 15
 ===========  ===============  ==========================================
+
+First part of the detailed route
+--------------------------------
+
+``make droute-first`` ran alone at 14 threads from 09:58 on the routing
+stage's database (no overflow, 22.4% of the resources, setup -3.0 ps and
+hold -1.0 ps on the estimates, 139,911 cells) and wrote
+``droute_first.odb`` after 2 h 21 min. A 20 GB swap file outside the
+project was added for the run and removed after it.
+
+=========  ==========  ==========  ============  ==============
+Iteration  Violations  Elapsed     Peak memory   Run G at 8
+                                                 threads
+=========  ==========  ==========  ============  ==============
+0          47,835      53.4 min    46.5 GB       46,817, 74.3 min
+1          9,636       85.2 min    47.8 GB       9,134, 107.8 min
+=========  ==========  ==========  ============  ==============
+
+Fourteen threads ran 1.27 to 1.39 times as fast as eight on this
+machine's 15 processors. The second part (``make droute``) goes on from
+the saved wires.
