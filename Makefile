@@ -46,14 +46,16 @@ $(KEYS)/cts: FORCE
 	@$(call key,cts,$(COMMON)|Placement|Clock tree,flow/cts.tcl flow/load.tcl $(SDC))
 $(KEYS)/route: FORCE
 	@$(call key,route,$(COMMON)|Placement|Clock tree|Routing|Route hold margins,flow/route.tcl flow/load.tcl $(SDC))
+$(KEYS)/droute_first: FORCE
+	@$(call key,droute_first,$(COMMON)|Placement|Detailed routing|Finish,flow/droute.tcl flow/load.tcl)
 $(KEYS)/droute: FORCE
-	@$(call key,droute,$(COMMON)|Placement|Detailed routing|Finish,flow/droute.tcl flow/load.tcl)
+	@$(call key,droute,$(COMMON)|Placement|Detailed routing|Finish,flow/droute.tcl flow/droute_steps.tcl flow/load.tcl)
 $(KEYS)/repair_extract: FORCE
 	@$(call key,repair_extract,$(COMMON),flow/repair_extract.tcl flow/load.tcl)
 $(KEYS)/repair: FORCE
 	@$(call key,repair,$(COMMON)|Placement|Routing|Post-route repair|Finish,flow/repair.tcl flow/load.tcl $(SDC))
 $(KEYS)/repair_route: FORCE
-	@$(call key,repair_route,$(COMMON)|Placement|Detailed routing,flow/repair_route.tcl flow/load.tcl)
+	@$(call key,repair_route,$(COMMON)|Placement|Detailed routing,flow/repair_route.tcl flow/droute_steps.tcl flow/load.tcl)
 $(KEYS)/finish: FORCE
 	@$(call key,finish,$(COMMON)|Floorplan|Placement|Finish,flow/finish.tcl flow/load.tcl $(SDC))
 $(KEYS)/gds: FORCE
@@ -95,7 +97,7 @@ $(ROUTE): $(CTS) $(KEYS)/route
 
 droute-first: $(DROUTE_FIRST)
 droute: $(DROUTE)
-$(DROUTE_FIRST): $(ROUTE) $(KEYS)/droute
+$(DROUTE_FIRST): $(ROUTE) $(KEYS)/droute_first
 	@$(call run,droute_first,DROUTE_PART=first openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute.tcl)
 $(DROUTE): $(DROUTE_FIRST) $(KEYS)/droute
 	@$(call run,droute,DROUTE_PART=rest openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute.tcl)

@@ -26,11 +26,17 @@ if {$part eq "first"} {
 check_placement -verbose
 
 # Route in detail
-detailed_route \
-  -output_drc $report_dir/route_drc_$part.rpt \
-  -droute_end_iter $end_iter \
-  -drc_report_iter_step 5 \
-  -verbose 1
+# The second part goes on from the saved wires by the stepped schedule.
+if {$part eq "first"} {
+  detailed_route \
+    -output_drc $report_dir/route_drc_$part.rpt \
+    -droute_end_iter $end_iter \
+    -drc_report_iter_step 5 \
+    -verbose 1
+} else {
+  source flow/droute_steps.tcl
+  route_from_wires $report_dir/route_drc_$part.rpt $end_iter
+}
 
 # Save
 write_db $output

@@ -7,7 +7,7 @@ set report_dir build/bannu_gpm/reports
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # Route the nets that the repair took up
-# Every other net keeps its wires, which the router checks again as it goes. A repair that took up no wires keeps the routes as they are, since the router would otherwise pass the whole die again.
+# Every other net keeps its wires, which the router checks again as it goes; one incremental pass routes the open nets, then the repair passes follow. A repair that took up no wires keeps the routes as they are, since the router would otherwise pass the whole die again.
 set open_nets 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
@@ -16,11 +16,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "repair: $open_nets nets to route"
 if {$open_nets > 0} {
-  detailed_route \
-    -output_drc $report_dir/repair_drc.rpt \
-    -droute_end_iter $::env(ROUTE_END_ITER) \
-    -drc_report_iter_step 5 \
-    -verbose 1
+  source flow/droute_steps.tcl
+  route_from_wires $report_dir/repair_drc.rpt $::env(ROUTE_END_ITER)
 } else {
   puts "repair: no net to route, the routes kept"
 }

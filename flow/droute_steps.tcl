@@ -1,0 +1,55 @@
+# BANNU-GPM detailed route from saved wires
+
+# Once any net has wires, the router's own schedule runs its first three iterations in incremental mode, which
+# routes only nets without wires and repairs nothing; on this block each such pass costs as much as a fresh one
+# (run G's repair route: 1 h 30, 1 h 29 and 57 min, 9,436 to 5,354 violations). From saved wires the router is
+# therefore stepped by hand: one incremental pass, which routes the nets without wires and checks the whole die,
+# then the router's own schedule from its first repair iteration (3) to its end, stopping at zero violations.
+# The check cannot be left out: the saved violations are not read back, and a repair pass alone sees none.
+
+# Router costs as the router defines them
+set drt_shape_cost 8
+set drt_marker_cost 32
+
+# Stock schedule from iteration 3
+# Columns: clip size, offset, maze iterations, shape cost, marker cost and fixed-shape cost (as multiples), marker decay,
+# rip-up mode (0 nets in violations, 1 every net, 2 nets near violations, 3 incremental, as the router numbers them).
+# The router's own loop also widens the clip of a repair pass when a pass gains little; the steps keep the stock size.
+set drt_schedule {
+  {7  0  8  1  1  2 0.950 0}  {7 -1  8  1  1  2 0.950 0}  {7 -2  8  1  1  2 0.950 0}  {7 -3  8  1  1  2 0.950 0}
+  {7 -4  8  1  1  2 0.950 0}  {7 -5  8  1  1  2 0.950 0}  {7 -6  8  1  1  2 0.950 0}  {7  0  8  2  1  3 0.950 0}
+  {7 -1  8  2  1  3 0.950 0}  {7 -2  8  2  1  3 0.950 0}  {7 -3  8  2  1  3 0.950 0}  {7 -4  8  2  1  3 0.950 0}
+  {7 -5  8  2  1  4 0.950 0}  {7 -6  8  2  1  4 0.950 0}  {7 -3  8  1  1  4 0.950 1}  {7  0  8  4  1  4 0.950 0}
+  {7 -1  8  4  1  4 0.950 0}  {7 -2  8  4  1 10 0.950 0}  {7 -3  8  4  1 10 0.950 0}  {7 -4  8  4  1 10 0.950 0}
+  {7 -5  8  1  1 10 0.950 2}  {7 -6  8  4  1 10 0.950 0}  {5 -2  8  1  1 10 0.950 1}  {7  0  8  8  2 10 0.950 0}
+  {7 -1  8  8  2 10 0.950 0}  {7 -2  8  8  2 10 0.950 0}  {7 -3  8  8  2 10 0.950 0}  {7 -4  8  1  1 50 0.950 2}
+  {7 -5  8  8  2 50 0.950 0}  {7 -6  8  8  2 50 0.950 0}  {3 -1  8  1  1 50 0.950 1}  {7  0  8 16  4 50 0.950 0}
+  {7 -1  8 16  4 50 0.950 0}  {7 -2  8 16  4 50 0.950 0}  {7 -3  8  1  1 50 0.950 2}  {7 -4  8 16  4 50 0.950 0}
+  {7 -5  8 16  4 50 0.950 0}  {7 -6  8 16  4 100 0.990 0} {3 -2  8  1  1 100 0.990 1} {7  0 16 16  4 100 0.990 0}
+  {7 -1 16 16  4 100 0.990 0} {7 -2 16  1  1 100 0.990 2} {7 -3 16 16  4 100 0.990 0} {7 -4 16 16  4 100 0.990 0}
+  {7 -5 16 16  4 100 0.990 0} {7 -6 16 16  4 100 0.990 0} {3  0  8  1  1 100 0.990 1} {7  0 32 32  8 100 0.999 0}
+  {7 -1 32  1  1 100 0.999 2} {7 -2 32 32  8 100 0.999 0} {7 -3 32 32  8 100 0.999 0} {7 -4 32 32  8 100 0.999 0}
+  {7 -5 32 32  8 100 0.999 0} {7 -6 32 32  8 100 0.999 0} {3 -1  8  1  1 100 0.999 1} {7  0 64  1  1 100 0.999 2}
+  {7 -1 64 64 16 100 0.999 0} {7 -2 64 64 16 100 0.999 0} {7 -3 64 64 16 100 0.999 0} {7 -4 64 64 16 100 0.999 0}
+  {7 -5 64 64 16 100 0.999 0} {7 -6 64 64 16 100 0.999 0}
+}
+
+# Route from the saved wires
+proc route_from_wires {drc_report end_iter} {
+  global drt_shape_cost drt_marker_cost drt_schedule
+  set start [clock seconds]
+  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+  drt::step_dr 7 0 3 $drt_shape_cost 0 $drt_shape_cost 0.950 3 1
+  puts "droute: incremental pass, [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
+  set iter 3
+  foreach step $drt_schedule {
+    if {$iter > $end_iter || [drt::detailed_route_num_drvs] == 0} break
+    lassign $step size offset maze shape marker fixed decay mode
+    drt::step_dr $size $offset $maze [expr {$shape * $drt_shape_cost}] [expr {$marker * $drt_marker_cost}] \
+      [expr {$fixed * $drt_shape_cost}] $decay $mode 0
+    puts "droute: iteration $iter, [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
+    incr iter
+  }
+  drt::step_end
+  puts "droute: [drt::detailed_route_num_drvs] violations left after [expr {[clock seconds] - $start}] s"
+}
