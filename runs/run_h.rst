@@ -214,3 +214,34 @@ Iteration  Violations  Elapsed     Peak memory   Run G at 8
 Fourteen threads ran 1.27 to 1.39 times as fast as eight on this
 machine's 15 processors. The second part (``make droute``) goes on from
 the saved wires.
+
+Second part: stepping the router
+--------------------------------
+
+Once any net has wires, the router's own schedule runs iterations 0 to 2
+in incremental mode, which routes only nets without wires and repairs
+no violation. Run G's repair route spent 1 h 30, 1 h 29 and 57 min on
+them (9,436, 5,461 and 5,354 violations); the first ``make droute`` on
+run H (the stock schedule from the saved wires) was at 40% of its
+incremental iteration 0 after 17 min and was stopped.
+
+``flow/droute_steps.tcl`` now steps the router by hand
+(``detailed_route -single_step_dr``, ``drt::step_dr``): one incremental
+pass, which routes any open net and checks the whole die, then the stock
+schedule from iteration 3, stopping at zero violations. The check pass
+cannot be left out: the saved violations are not read back, and a first
+try that began with a repair pass ran 91 s on the block and reported 0
+violations because no pass had looked (that database was deleted).
+
+Trials on the routed unit (1 and 2 threads, scratch scripts, not
+committed):
+
+==================================  ============================  ======
+Start                               Violations by pass            Open
+                                                                  nets
+==================================  ============================  ======
+After iterations 0 and 1            73, 4, 4, 0                   0
+Routed unit, 30 nets taken up       32 (incremental), 0           0
+==================================  ============================  ======
+
+The post-route repair's routing session uses the same steps.
