@@ -68,8 +68,9 @@ for {set pass 1} {$pass <= $::env(POST_ROUTE_SWAP_PASSES)} {incr pass} {
 
 # Repair slew and capacitance
 # Run G's sign-off found a placement buffer driving 55 loads at 460 ps of slew, against 320 ps. Case analysis hides scan_en from repair, so it is freed for this step as at global route.
+# The margin is placement's: without it, run G's repaired database read up to 329.8 ps on the scan enable's clock-gate pins in sign-off.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 report_slack "after slew repair"
 
