@@ -245,3 +245,28 @@ Routed unit, 30 nets taken up       32 (incremental), 0           0
 ==================================  ============================  ======
 
 The post-route repair's routing session uses the same steps.
+
+On the block, ``make droute`` (flow of commit d7e8d3a) ran alone at 14
+threads from ``droute_first.odb`` and wrote ``droute.odb`` with no
+violation after 3 h 24 min, peak 47.8 GB (a 24 GB swap file outside the
+project was in use, up to 6.8 GB of it):
+
+==========================  ==========  =========
+Pass                        Violations  Elapsed
+==========================  ==========  =========
+Incremental (whole-die      14,304      52.2 min
+check)
+Iteration 3                 737         66.9 min
+Iteration 4                 163         24.2 min
+Iteration 5                 54          18.8 min
+Iteration 6                 9           23.7 min
+Iteration 7                 4           6.1 min
+Iteration 8                 4           2.1 min
+Iteration 9                 0           9.6 min
+==========================  ==========  =========
+
+The check pass counts 14,304 violations where iteration 1 had ended at
+9,636; the saved database does not carry the router's own markers, and
+the difference was not traced. The two parts took 5 h 45 min in all at
+14 threads, against run G's 6 h 43 min at 8 threads in one part (which
+ended with 3 violations).
