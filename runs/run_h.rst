@@ -270,3 +270,30 @@ The check pass counts 14,304 violations where iteration 1 had ended at
 the difference was not traced. The two parts took 5 h 45 min in all at
 14 threads, against run G's 6 h 43 min at 8 threads in one part (which
 ended with 3 violations).
+
+Post-route repair
+-----------------
+
+``make repair`` (flow of commit d7e8d3a with the slew margin of the
+next commit) extracted the routed database and timed it in the flow's
+timer (``func`` mode, slow and fast corners in one session):
+
+==========================  =========  ==========  =========  ==========
+Step                        Setup WNS  Setup TNS   Hold WNS   Hold TNS
+==========================  =========  ==========  =========  ==========
+Routed, extracted           -17.5 ps   -264.5 ps   -25.8 ps   -1,979.7 ps
+Swap pass 1 (382 swaps)     +7.5 ps    0           -25.8 ps   -1,981.1 ps
+Swap pass 2 (74 swaps)      +11.5 ps   0           -25.8 ps
+Swap pass 3 (5 swaps)       +11.5 ps   0           -25.8 ps
+Slew repair (43 nets,       +8.1 ps    0           -25.8 ps
+67 buffers, 3 resized)
+Hold repair (2,554          +8.1 ps    0           +5.0 ps    0
+endpoints, 385 places)
+==========================  =========  ==========  =========  ==========
+
+Run G's routed database had read -12.6 ps and -58.8 ps at the same point.
+The hold repair put 2,499 ``HB4xp67`` delay cells at 385 places, about
+6.5 cells a place; with the slew buffers, 2,567 cells were added, 39
+resized and 425 swapped in flavour, and the wires of 5,178 nets were
+taken up (6,266 nets to route with the new ones). The stage took 11.6
+min, then its routing session began on the stepped schedule.
