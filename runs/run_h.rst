@@ -244,7 +244,10 @@ After iterations 0 and 1            73, 4, 4, 0                   0
 Routed unit, 30 nets taken up       32 (incremental), 0           0
 ==================================  ============================  ======
 
-The post-route repair's routing session uses the same steps.
+The post-route repair's routing session uses the same steps. The two
+parts now have keys of their own; the first part's commands did not
+change, so its new key was written by hand with the old key's date and
+``droute_first.odb`` (flow of commit bae720c) was kept.
 
 On the block, ``make droute`` (flow of commit d7e8d3a) ran alone at 14
 threads from ``droute_first.odb`` and wrote ``droute.odb`` with no
