@@ -277,9 +277,9 @@ ended with 3 violations).
 Post-route repair
 -----------------
 
-``make repair`` (flow of commit d7e8d3a with the slew margin of the
-next commit) extracted the routed database and timed it in the flow's
-timer (``func`` mode, slow and fast corners in one session):
+``make repair`` (flow of commit ba7269d, which adds the slew margin)
+extracted the routed database and timed it in the flow's timer
+(``func`` mode, slow and fast corners in one session):
 
 ==========================  =========  ==========  =========  ==========
 Step                        Setup WNS  Setup TNS   Hold WNS   Hold TNS
