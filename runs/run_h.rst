@@ -300,3 +300,20 @@ The hold repair put 2,499 ``HB4xp67`` delay cells at 385 places, about
 resized and 425 swapped in flavour, and the wires of 5,178 nets were
 taken up (6,266 nets to route with the new ones). The stage took 11.6
 min, then its routing session began on the stepped schedule.
+
+The routing session (``flow/repair_route.tcl`` on the stepped schedule,
+14 threads) routed the 6,266 open nets and repaired in these passes
+before the session's time ran out and the run was stopped:
+
+==========================  ==========  =========
+Pass                        Violations  Elapsed
+==========================  ==========  =========
+Incremental (open nets,     12,426      53.2 min
+whole-die check)
+Iteration 3                 5,080       71.6 min
+Iteration 4                 407         42.7 min
+==========================  ==========  =========
+
+Iteration 3 left seven times the violations of the detailed route's
+(737); where they lie was not read, since the router writes its report
+only at the end. No repaired and routed database of run H exists yet.
