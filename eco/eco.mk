@@ -30,7 +30,7 @@ define eco_round
 $(ECO_BUILD)/keys/$(1)_edit: FORCE
 	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/$(1).tcl eco/start.tcl eco/legalise.tcl eco/func.sdc constraints/func.sdc flow/load.tcl eco/eco.mk
 $(ECO_BUILD)/keys/$(1)_route: FORCE
-	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/route.tcl eco/finish.tcl flow/load.tcl eco/eco.mk
+	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/route.tcl eco/finish.tcl flow/droute_steps.tcl flow/load.tcl eco/eco.mk
 $(ECO_BUILD)/keys/$(1)_report: FORCE
 	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/report.tcl eco/func.sdc constraints/func.sdc constraints/shift.sdc flow/load.tcl
 $(ECO_BUILD)/$(1)/edit.odb: $(2) $(ECO_BUILD)/keys/$(1)_edit

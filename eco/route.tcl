@@ -18,13 +18,10 @@ foreach net [$block getNets] {
 puts "eco: $round_nets nets to route"
 
 # Route the round's nets in detail
-# Every other net keeps its wires, which the router checks again as it goes. The router needs most of the machine's memory, as in the main flow, so a round routes alone. A round that took up no wires keeps its routes as they are.
+# Every other net keeps its wires. The router is stepped as in the main flow: one incremental pass routes the open nets and checks the whole die, then its repair passes run. The router needs most of the machine's memory, so a round routes alone. A round that took up no wires keeps its routes as they are.
 if {$round_nets > 0} {
-  detailed_route \
-    -output_drc $report_dir/route_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITER) \
-    -drc_report_iter_step 5 \
-    -verbose 1
+  source flow/droute_steps.tcl
+  route_from_wires $report_dir/route_drc.rpt $::env(ECO_ROUTE_END_ITER)
 } else {
   puts "eco: no net to route, the routes kept"
 }
