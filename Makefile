@@ -22,6 +22,8 @@ DROUTE    := $(BUILD)/droute.odb
 REPAIR_NAMED := $(BUILD)/repair_named.odb
 REPAIR_EDIT := $(BUILD)/repair_edit.odb
 REPAIR    := $(BUILD)/repair.odb
+CLOSE_SPEF := $(BUILD)/close_start.spef
+CLOSE     := $(BUILD)/close.odb
 FINAL     := $(BUILD)/final/bannu_gpm.odb
 GDS       := $(BUILD)/final/bannu_gpm.gds
 CELL_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
@@ -56,6 +58,10 @@ $(KEYS)/repair: FORCE
 	@$(call key,repair,$(COMMON)|Placement|Routing|Post-route repair|Finish,flow/repair.tcl flow/load.tcl $(SDC))
 $(KEYS)/repair_route: FORCE
 	@$(call key,repair_route,$(COMMON)|Placement|Detailed routing,flow/repair_route.tcl flow/droute_steps.tcl flow/load.tcl)
+$(KEYS)/close_extract: FORCE
+	@$(call key,close_extract,$(COMMON),flow/close_extract.tcl flow/load.tcl)
+$(KEYS)/close: FORCE
+	@$(call key,close,$(COMMON)|Post-route repair,flow/close.tcl flow/load.tcl $(SDC))
 $(KEYS)/finish: FORCE
 	@$(call key,finish,$(COMMON)|Floorplan|Placement|Finish,flow/finish.tcl flow/load.tcl $(SDC))
 $(KEYS)/gds: FORCE
@@ -66,7 +72,7 @@ FORCE:
 run = mkdir -p $(LOGS) && start=$$(date +%s) && $(2) 2>&1 | tee $(LOGS)/$(1).log && \
       echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/$(1).log
 
-.PHONY: all synth floorplan scan place cts route droute-first droute repair finish gds picture clock-slew drop-map bumps check ci ci-function ci-early cases model bench signoff clean
+.PHONY: all synth floorplan scan place cts route droute-first droute repair close finish gds picture clock-slew drop-map bumps check ci ci-function ci-early cases model bench signoff clean
 
 all: gds
 .DEFAULT_GOAL := all
@@ -110,8 +116,15 @@ $(REPAIR_EDIT): $(REPAIR_NAMED) $(KEYS)/repair
 $(REPAIR): $(REPAIR_EDIT) $(KEYS)/repair_route
 	@$(call run,repair_route,openroad -threads $(ROUTE_THREADS) -no_init -exit flow/repair_route.tcl)
 
+# Close setup on the routed wires by flavour swaps, which keep every wire
+close: $(CLOSE)
+$(CLOSE_SPEF): $(REPAIR) $(KEYS)/close_extract
+	@$(call run,close_extract,$(OPENROAD) flow/close_extract.tcl)
+$(CLOSE): $(CLOSE_SPEF) $(KEYS)/close
+	@$(call run,close,$(OPENROAD) flow/close.tcl)
+
 finish: $(FINAL)
-$(FINAL): $(REPAIR) $(KEYS)/finish
+$(FINAL): $(CLOSE) $(KEYS)/finish
 	@$(call run,finish,$(OPENROAD) flow/finish.tcl)
 
 # Stream the GDS with the platform's layer map, the fakerams left as black boxes

@@ -1,6 +1,6 @@
 # BANNU-GPM finish
 
-set design_input build/bannu_gpm/repair.odb
+set design_input build/bannu_gpm/close.odb
 source flow/load.tcl
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc

@@ -302,18 +302,54 @@ taken up (6,266 nets to route with the new ones). The stage took 11.6
 min, then its routing session began on the stepped schedule.
 
 The routing session (``flow/repair_route.tcl`` on the stepped schedule,
-14 threads) routed the 6,266 open nets and repaired in these passes
-before the session's time ran out and the run was stopped:
+14 threads) routed the 6,266 open nets and repaired in these passes.
+The first session was stopped at its time limit after iteration 4; the
+second, from the same ``repair_edit.odb``, repeated its figures exactly
+(the router is deterministic at a fixed thread count) and went on:
 
 ==========================  ==========  =========
 Pass                        Violations  Elapsed
 ==========================  ==========  =========
-Incremental (open nets,     12,426      53.2 min
+Incremental (open nets,     12,426      48.9 min
 whole-die check)
-Iteration 3                 5,080       71.6 min
-Iteration 4                 407         42.7 min
+Iteration 3                 5,080       69.0 min
+Iteration 4                 407         43.2 min
+Iteration 5                 113         20.9 min
+Iteration 6                 36          16.8 min
+Iteration 7                 36          31.8 min
 ==========================  ==========  =========
 
-Iteration 3 left seven times the violations of the detailed route's
-(737); where they lie was not read, since the router writes its report
-only at the end. No repaired and routed database of run H exists yet.
+The session ended with no violation at iteration 9 after 4 h 43 min
+(iteration 8: 2 violations, 49.6 min; iteration 9: 3.1 min) and wrote
+``repair.odb``. Iteration 3 left seven times the violations of the
+detailed route's (737), and the late passes took longer than the
+detailed route's at the same count (iteration 7 there: 4 violations in
+6.1 min); where the violations lay was not read.
+
+The finish stage (fill, extraction, 239 s) then read setup -7.4 ps (TNS
+-8.2 ps) and hold +1.0 ps in the flow's timer: the repair had met setup
+on estimates for the nets it took up, and their routed wires are longer.
+
+Closing swaps on the routed wires
+---------------------------------
+
+A stage between the repair's routing and the finish (``make close``,
+``flow/close_extract.tcl`` and ``flow/close.tcl``) extracts the routed
+database in a session of its own, since extraction drops the router's
+patches from the wires in memory, then swaps LVT cells to SLVT on the
+failing paths with every other move barred, up to four passes to the
+swap margin of 20 ps. A swap keeps every wire and the fill. The stage
+fails on any edit but a swap.
+
+On run H's ``repair.odb`` (flow timer, func mode, slow and fast corners):
+
+==========================  =========  =========  =========
+Step                        Setup WNS  Setup TNS  Hold WNS
+==========================  =========  =========  =========
+Routed, extracted           -7.4 ps    -8.2 ps    +1.0 ps
+Swap pass 1                 +20.0 ps   0          +1.0 ps
+Swap pass 2                 +20.1 ps   0          +1.0 ps
+==========================  =========  =========  =========
+
+59 cells were swapped; nothing was added, resized or removed. Extraction
+took 66 s and the swaps 425 s at 8 threads.
