@@ -13,7 +13,7 @@ ECO_THREADS         := 8
 ECO_SETUP_MARGIN_PS := 0
 ECO_HOLD_MARGIN_PS  := 0
 ECO_REPAIR_TNS      := 100
-ECO_SWAP_PASSES     := 4
+ECO_SWAP_PASSES     := 8
 ECO_ROUTE_END_ITER  ?= 64
 
 ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -threads $(ECO_THREADS) -no_init -exit

@@ -353,3 +353,39 @@ Swap pass 2                 +20.1 ps   0          +1.0 ps
 
 59 cells were swapped; nothing was added, resized or removed. Extraction
 took 66 s and the swaps 425 s at 8 threads.
+
+The finish stage on ``close.odb`` read setup +20.1 ps and hold +1.0 ps
+(249 s).
+
+Full sign-off before the closing swaps
+--------------------------------------
+
+``signoff run signoff/bannu_gpm.toml --record -j 7`` (signoff 1.6d) ran
+on the final database from ``repair.odb`` (before the closing stage
+existed) in 49 min; own checks ran beside it:
+
+===============================  ==============================================
+Check                            Result
+===============================  ==============================================
+slack                            setup -7.4 ps at SS (func), 2 of 42,528
+                                 endpoints, TNS -8.2 ps; hold +1.0 ps at FF;
+                                 shift met
+clocks                           14 of 16: 11 of 19,674 register clock pins
+                                 over 60 ps at TT, worst 111.6 ps
+                                 (``u_fetch.beat_data[153]$_DFF_P_/CLK``)
+rtl, electrical, routing         every item passes; each failed only on its
+                                 stale pending row
+drc, lvs, ir, power              pass; drop 1.79% (12.5 mV), 162.8 mW
+                                 (estimates)
+every other check                pass or not applicable
+own ``clock_latency_skew``       fail: clk 448.3 ps, axi_clk 430.5 ps at SS,
+                                 skew 97.9 ps at SS, balance 28.1 ps at FF
+other own checks                 pass (4 of 5)
+===============================  ==============================================
+
+The flow's timer and sign-off read the same setup figure on this
+database (-7.4 ps). ``make clock-slew`` on it lists 187 clock buffer
+inputs over 60 ps on 36 nets, worst 135.0 ps at ``clk_trunk_buf`` and
+129.5 ps on an ``axi_clk`` branch; run G's tree met the pin limit at
+54.4 ps, and the nets' drivers and routed wires have not been compared
+with run G's yet.
