@@ -21,6 +21,11 @@ G    8c59aed  global rt.  -4.3      -67.5     -1.5   0         --      134,551  
 G    8c59aed  det. route  --        --        --     --        3       134,551  64 iterations, 6 h 45 min alone
 G    4a51866  sign-off    -12.6     -47.3     -58.8  --        3       134,551  renamed routed database
 G    4a51866  repair      +6.3      0.0       +5.0   --        --      137,554  edit only, flow timer, not routed
+H    bae720c  global rt.  -3.0      --        -1.0   0         --      139,911  SRAM gap, named clock buffers
+H    d7e8d3a  det. route  --        --        --     --        0       139,911  stepped router, 5 h 45 min, 14 thr.
+H    ba7269d  repair      +8.1      0.0       +5.0   --        --      142,478  edit, flow timer, 2,499 hold cells
+H    ba7269d  sign-off    -7.4      -8.2      +1.0   --        0       142,478  repair routed, 4 h 43 min
+H    6e62bed  close       +20.0     0.0       +1.0   --        0       142,478  59 swaps, flow timer, wires kept
 ===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
 
 Run F's clock tree stage repaired setup from -174.7 ps (clock gate
