@@ -22,6 +22,34 @@ Round  Setup WNS    Setup TNS    Hold WNS    Hold TNS    Touched   SLVT
 1      --           --           --          --          --        --
 =====  ===========  ===========  ==========  ==========  ========  =======
 
+Trial on run H's closed database
+--------------------------------
+
+Round 1's edit step ran with make on run H's ``close.odb`` and its
+extraction (``ECO_START`` and ``ECO_BUILD`` pointed at scratch folders),
+with up to eight swap passes (``ECO_SWAP_PASSES``). That database meets
+925.9 ps in the flow's timer (+20.0 ps) but has not been signed off in
+full. Figures are the round's own timer at 888.9 ps, func mode, both
+corners; SRAM paths rest on typical-only views (estimates).
+
+=========================  ===========  ===========  ==========
+Step                       Setup WNS    Setup TNS    Hold WNS
+                           at SS (ps)   at SS (ps)   at FF (ps)
+=========================  ===========  ===========  ==========
+Start                      -16.9        -3,384.8     +1.0
+Swap pass 1                -15.8        -332.6       +1.0
+Swap pass 2                -9.5         -171.7       +1.0
+Swap pass 3                -6.7         -79.9        +1.0
+Swap pass 4                -5.9         -5.9         +1.0
+Swap pass 5 (round end)    -5.9         -5.9         +1.0
+=========================  ===========  ===========  ==========
+
+The round swapped 1,006 cells (0.71% of 142,478), added, resized and
+moved none and took up no wire. One endpoint stays 5.9 ps short, which
+swaps alone do not reach; a second round that sizes or buffers on that
+path, with its routing, is the next step. The routing and finish steps
+of the round and its sign-off were not run.
+
 Trial on run G's repaired database
 ----------------------------------
 
