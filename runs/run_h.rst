@@ -396,5 +396,7 @@ Partial sign-off after the closing swaps
 ``make finish gds`` then rebuilt the final database from ``close.odb``,
 and ``signoff run signoff/bannu_gpm.toml --only slack,clocks,electrical
 -j 6`` (a partial run, not recorded) judged it: ``slack`` passes every
-item in both modes at every corner, and fails only on its stale pending
-row, now removed; ``electrical`` passes 13 of 13.
+item in both modes at every corner (setup +20.1 ps at SS, hold +1.0 ps
+at FF) and fails only on its stale pending row, now removed;
+``electrical`` passes 13 of 13; ``clocks`` is unchanged (11 pins over
+60 ps at TT, worst 111.6 ps). The run took 23.6 min.
