@@ -400,3 +400,23 @@ item in both modes at every corner (setup +20.1 ps at SS, hold +1.0 ps
 at FF) and fails only on its stale pending row, now removed;
 ``electrical`` passes 13 of 13; ``clocks`` is unchanged (11 pins over
 60 ps at TT, worst 111.6 ps). The run took 23.6 min.
+
+Full sign-off of the closed base
+--------------------------------
+
+``signoff run signoff/bannu_gpm.toml --record -j 7`` (signoff 1.6d) then
+ran on the final database from ``close.odb`` in 44.9 min and renewed
+``runs/signoff.csv``: 27 checks pass and only ``clocks`` is open.
+
+===============================  ==============================================
+Check                            Result
+===============================  ==============================================
+slack                            36 of 36: setup +20.1 ps at SS, hold +1.0 ps
+                                 at FF, both modes
+clocks                           14 of 16: 11 of 19,674 register clock pins
+                                 over 60 ps at TT, worst 111.6 ps, in both
+                                 modes (unchanged)
+electrical, routing, drc, lvs    pass
+ir, power                        pass; 162.8 mW (estimates)
+every other check                pass or not applicable
+===============================  ==============================================

@@ -12,8 +12,8 @@ bannu_gpm,exceptions,6
 bannu_gpm,hold_slack_ns,0.000999
 bannu_gpm,max_delays_ns,0.9259
 bannu_gpm,period_ns,0.9259
-bannu_gpm,power_mw,162.815
-bannu_gpm,setup_slack_ns,-0.007365
+bannu_gpm,power_mw,162.82
+bannu_gpm,setup_slack_ns,0.020133
 bannu_gpm,synth_cells,119492
 bannu_gpm,timed_endpoints,85622
 bannu_gpm,wire_length_um,1.27104e+06
