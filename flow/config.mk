@@ -115,6 +115,23 @@ POST_ROUTE_HOLD_MARGIN_PS  := 5
 POST_ROUTE_SWAP_PASSES     := 4
 POST_ROUTE_SWAP_MARGIN_PS  := 20
 
+# Clock pin slew fix
+# Run H's sign-off read 11 register clock pins over the 60 ps limit at TT: nine AXI registers 35 um
+# from their leaf buffer, and two registers hung on the far ends of mid-level nets of the core tree.
+# Each register over the threshold (the limit less a tenth) moves to the net of its own root that has
+# a point within reach, with slew to spare there and at its registers, whose arrival is nearest its own.
+# A later arrival must leave the hold margin at the register's inputs, with a hold cell on each input
+# short of it, and an earlier one at its outputs; the shift is taken at TT, larger than at FF.
+CLOCK_FIX_SLEW_PS      := 54
+CLOCK_FIX_NET_SLEW_PS  := 45
+CLOCK_FIX_REACH_UM     := 20
+CLOCK_FIX_SHIFT_PS     := 40
+CLOCK_FIX_HOLD_MARGIN_PS := 5
+# Least delay at FF in the Liberty table (fastest input, least load): 28.6 ps.
+CLOCK_FIX_HOLD_CELL    := HB4xp67_ASAP7_75t_L
+CLOCK_FIX_HOLD_CELL_PS := 28
+CLOCK_FIX_PER_NET      := 3
+
 # Finish
 # Rows of SLVT cells need SLVT fill, which the filler refuses to mix (DPL-0050).
 FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
