@@ -210,13 +210,15 @@ model:
 bench:
 	signoff run signoff/bannu_gpm.toml --only design,bench --out build/signoff/bench
 
-# Rebuild from the RTL to GDS, then run the sign-off command and the own checks
-signoff: $(GDS)
+# Rebuild both databases from the RTL, the ECO rounds included, then run the sign-off command and the own checks on each
+signoff: $(GDS) eco
 	@mkdir -p build/signoff; \
-	signoff run signoff/bannu_gpm.toml --out build/signoff/bannu_gpm 2>&1 | tee build/signoff/bannu_gpm.log; \
+	signoff run signoff/bannu_gpm.toml --out build/signoff/bannu_gpm $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/bannu_gpm.log; \
 	$(MAKE) --no-print-directory own-checks 2>&1 | tee build/signoff/own.log; \
-	{ tail -1 build/signoff/bannu_gpm.log; tail -1 build/signoff/own.log; } | tee build/signoff/summary.txt; \
-	grep -q "SIGNOFF PASS" build/signoff/summary.txt && grep -q "own: .* 0 failed" build/signoff/summary.txt
+	signoff run signoff/bannu_gpm_eco.toml --out build/signoff/bannu_gpm_eco $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/bannu_gpm_eco.log; \
+	$(MAKE) --no-print-directory eco-checks 2>&1 | tee build/signoff/own_eco.log; \
+	for log in bannu_gpm own bannu_gpm_eco own_eco; do tail -1 build/signoff/$$log.log; done | tee build/signoff/summary.txt; \
+	test "$$(grep -c "SIGNOFF PASS" build/signoff/summary.txt)" = 2 && test "$$(grep -c "own: .* 0 failed" build/signoff/summary.txt)" = 2
 
 clean:
 	rm -rf $(BUILD)

@@ -6,11 +6,14 @@ ECO_START ?= build/bannu_gpm/final/bannu_gpm.odb
 ECO_BUILD ?= build/bannu_gpm_eco
 
 # Rounds, each on the last one's database
-ECO_ROUNDS := round1
+ECO_ROUNDS := round1 round2 round3
 
 # Repair and routing
 ECO_THREADS         := 8
-ECO_SETUP_MARGIN_PS := 0
+# The swap rounds keep a few picoseconds for the difference between the flow's extraction and sign-off's.
+ECO_SETUP_MARGIN_PS := 5
+# A round that routes aims higher, for the difference between its estimates and the extraction.
+ECO_ROUTE_SETUP_MARGIN_PS := 10
 ECO_HOLD_MARGIN_PS  := 0
 ECO_REPAIR_TNS      := 100
 ECO_SWAP_PASSES     := 8
@@ -18,7 +21,7 @@ ECO_ROUTE_END_ITER  ?= 64
 
 ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -threads $(ECO_THREADS) -no_init -exit
 ECO_SECTIONS := Kit views|Liberty by corner and flavour|Floorplan|Placement|Clock tree|Routing|Finish
-export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS ECO_SWAP_PASSES ECO_ROUTE_END_ITER
+export ECO_SETUP_MARGIN_PS ECO_ROUTE_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS ECO_SWAP_PASSES ECO_ROUTE_END_ITER
 
 # Time each step into its log
 eco_run = mkdir -p $(ECO_BUILD)/logs && start=$$(date +%s) && $(2) 2>&1 | tee $(ECO_BUILD)/logs/$(1).log && \
@@ -28,7 +31,7 @@ eco_run = mkdir -p $(ECO_BUILD)/logs && start=$$(date +%s) && $(2) 2>&1 | tee $(
 # Each step is keyed on the content of its scripts and settings, as the main flow's stages are.
 define eco_round
 $(ECO_BUILD)/keys/$(1)_edit: FORCE
-	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/$(1).tcl eco/start.tcl eco/legalise.tcl eco/func.sdc constraints/func.sdc flow/load.tcl eco/eco.mk
+	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/$(1).tcl eco/swaps.tcl eco/start.tcl eco/legalise.tcl eco/func.sdc constraints/func.sdc flow/load.tcl eco/eco.mk
 $(ECO_BUILD)/keys/$(1)_route: FORCE
 	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/route.tcl eco/finish.tcl flow/droute_steps.tcl flow/load.tcl eco/eco.mk
 $(ECO_BUILD)/keys/$(1)_report: FORCE

@@ -12,7 +12,7 @@ related_clocks = [["clk", "axi_clk"]]
 [vars]
 base = "build/bannu_gpm/final"
 eco = "build/bannu_gpm_eco"
-round = "round1"
+round = "round3"
 
 # The synthesized netlist stays the frozen base's, since a round only resizes, swaps flavour and adds buffers.
 [files]
