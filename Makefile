@@ -70,7 +70,7 @@ $(KEYS)/clock_fix_route: FORCE
 $(KEYS)/close_extract: FORCE
 	@$(call key,close_extract,$(COMMON),flow/close_extract.tcl flow/load.tcl)
 $(KEYS)/close: FORCE
-	@$(call key,close,$(COMMON)|Post-route repair,flow/close.tcl flow/load.tcl $(SDC))
+	@$(call key,close,$(COMMON)|Post-route repair|Closing swaps,flow/close.tcl flow/load.tcl $(SDC))
 $(KEYS)/finish: FORCE
 	@$(call key,finish,$(COMMON)|Floorplan|Placement|Finish,flow/finish.tcl flow/load.tcl $(SDC))
 $(KEYS)/gds: FORCE

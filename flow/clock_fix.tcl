@@ -215,9 +215,25 @@ foreach entry [lsort -real -decreasing -index 2 $slow_pins] {
     $pin_name $slew $from $best $best_shift $hold_in $hold_out [llength $cells]]
 }
 
-# Legalise the hold cells alone, every other cell locked, and fill again
+# Legalise the hold cells alone in room taken from the fill around them
+# Fill placed after routing can break spacing to wires, so only the fill in a small window about each hold cell is taken out and put back, and the router meets only those cells new.
 if {[llength $added]} {
-  remove_fillers
+  set half_width [expr {round($::env(CLOCK_FIX_FILL_WINDOW_UM) * $dbu)}]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] fill_x fill_y
+    foreach cell $added {
+      lassign [$cell getLocation] x y
+      if {abs($fill_x - $x) <= $half_width && abs($fill_y - $y) <= $row_height} {
+        odb::dbInst_destroy $inst
+        incr freed
+        break
+      }
+    }
+  }
+  puts "clock_fix: $freed fill cells taken out about [llength $added] hold cells"
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $added $inst] >= 0} continue
@@ -228,7 +244,9 @@ if {[llength $added]} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  set before [llength [$block getInsts]]
   filler_placement $::env(FILL_CELLS)
+  puts "clock_fix: [expr {[llength [$block getInsts]] - $before}] fill cells put back"
   global_connect
   check_placement -verbose
 }

@@ -50,6 +50,40 @@ for {set pass 1} {$pass <= $::env(POST_ROUTE_SWAP_PASSES)} {incr pass} {
 }
 rename ::design_is_routed {}
 rename ::close_design_is_routed ::design_is_routed
+
+# Close hold by flavour swaps on launching clock buffers
+# The SLVT buffer that clocks a hold path's launching register, swapped to LVT, delays that register's clock by a few picoseconds and keeps every wire. A swap stays only if the worst hold slack gains and setup stays met.
+set hold_swaps 0
+for {set pass 0} {$pass < $::env(CLOSE_HOLD_SWAPS)} {incr pass} {
+  set worst_hold [sta::worst_slack_cmd min]
+  if {$worst_hold >= 0} break
+  set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  set start [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path startpoint]]]/CLK]
+  if {[llength $start] != 1} {
+    puts "close: the worst hold path starts at no register clock pin"
+    break
+  }
+  set buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $start] -filter "direction==output"]]
+  set master [expr {[llength $buffer] == 1 ? [get_property $buffer ref_name] : ""}]
+  if {![regexp {^BUF.*_SL$} $master]} {
+    puts "close: the hold path from [get_full_name $start] has no SLVT clock buffer to swap"
+    break
+  }
+  replace_cell $buffer [regsub {_SL$} $master _L]
+  if {[sta::worst_slack_cmd min] <= $worst_hold || [sta::worst_slack_cmd max] < 0} {
+    replace_cell $buffer $master
+    puts "close: swapping [get_full_name $buffer] to LVT gained no hold, undone"
+    break
+  }
+  incr hold_swaps
+  puts "close: [get_full_name $buffer] swapped to LVT for the hold path from [get_full_name $start]"
+}
+if {$hold_swaps} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  report_slack "after $hold_swaps hold swaps"
+}
 report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > $report_dir/close_setup_after.txt
 report_checks -path_delay min -group_path_count 10 -fields {fanout capacitance slew} > $report_dir/close_hold_after.txt
 

@@ -130,7 +130,15 @@ CLOCK_FIX_HOLD_MARGIN_PS := 5
 # Least delay at FF in the Liberty table (fastest input, least load): 28.6 ps.
 CLOCK_FIX_HOLD_CELL    := HB4xp67_ASAP7_75t_L
 CLOCK_FIX_HOLD_CELL_PS := 28
+# A hold cell takes its room from the fill within this many um of the register, on its row and the rows either side.
+# Refilling the whole die after routing (the first attempt) gave the router 2,696 new violations in 60% of its check.
+CLOCK_FIX_FILL_WINDOW_UM := 3
 CLOCK_FIX_PER_NET      := 3
+
+# Closing swaps
+# Run H's clock fix rerouted a mid-level clock net, whose leaf then clocked a scan path's launching register
+# early and read hold -1.4 ps at FF; an LVT leaf buffer read +1.2 ps worst hold and +15.2 ps setup.
+CLOSE_HOLD_SWAPS := 8
 
 # Finish
 # Rows of SLVT cells need SLVT fill, which the filler refuses to mix (DPL-0050).
