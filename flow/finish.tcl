@@ -9,6 +9,17 @@ set report_dir build/bannu_gpm/reports
 set final_dir build/bannu_gpm/final
 file mkdir $final_dir
 
+# Name every net apart from the instances
+# A Verilog module cannot hold a net and an instance of one name; run H's clock fix named each hold cell and its output net alike.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  $net rename "${name}_net"
+  incr renamed
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # Check the routed design
 check_antennas -report_file $report_dir/final_antennas.txt
 check_placement -verbose

@@ -162,3 +162,50 @@ Hold cells                     5,590        2,980
 
 Routing, extraction and sign-off were not run on trial G, so run F's
 sign-off figures still describe trial D's tree.
+
+Run H, register clock pins over the slew limit
+----------------------------------------------
+
+Run H's full sign-off read 11 of 19,674 register clock pins over 60 ps at
+TT (worst 111.6 ps); run G's tree had met the limit at 54.4 ps. The pins
+and their drivers, read on the closed base with the typical views and its
+extraction:
+
+=============================================  ====  ==============  ================================
+Driver and net                                 Pins  Worst TT (ps)   Cause
+=============================================  ====  ==============  ================================
+``clkbuf_4_3_0_axi_clk`` (``BUFx12f``) at      9     71.2            the buffer sits 35 um north of
+(60, 42) um, 11 loads                                                its AXI registers at y = 6 to 9
+                                                                     um, over a 12 fF wire
+``clkbuf_2_1_0_clk_free_7`` (``BUFx12f``),     1     111.6           a free register hung on a
+a mid-level net with 10 leaf buffers, 59 x                           mid-level net, at the far end
+72 um                                                                of a 21 fF wire
+``clkbuf_2_2_0_clk_free_7`` (``BUFx12f``),     1     86.5            the same, 30 fF of wire
+a mid-level net, 94 x 45 um
+=============================================  ====  ==============  ================================
+
+Two registers on the second net (57.7 and 57.9 ps) sat just under the
+limit. The tree buffers themselves are not the fault: the drivers are as
+large as the builder's list allows, and the slew is the wire's.
+
+The fix is a stage of its own after the post-route repair (``make
+clock-fix``, ``flow/clock_fix.tcl``). It times the repaired database at
+TT and FF with its extraction, and moves every register clock pin over
+54 ps (the limit less a tenth) to another net of the same root, the
+clock port or the same clock gate, so that clock and enable stay as
+they were. The new net must have a load pin within 20 um of the
+register, with at most 45 ps of slew there and at its registers, and
+takes at most 3 registers. Of those nets it picks the one whose arrival
+at that pin is nearest the register's own. A later arrival must leave
+5 ps of hold slack at FF on the register's inputs, taking the shift at
+TT, which is larger; an input short of that gets an ``HB4xp67`` hold
+cell (28 ps at least at FF). An earlier arrival must leave the margin at
+the register's outputs. The moved nets lose their wires, and a routing
+session routes them from the saved wires of every other net.
+
+The first attempt placed the hold cells by taking out and putting back
+the fill of the whole die. The new fill broke spacing to the routed
+wires all over, and the router's check had found 2,696 violations at 60%
+of the die when it was stopped. The stage now takes out only the fill
+within 3 um of each hold cell, on its row and the rows either side (43
+cells, 42 put back).

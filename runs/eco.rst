@@ -11,19 +11,65 @@ sign-off configuration is ``signoff/bannu_gpm_eco.toml``.
 Rounds
 ------
 
-The base is not closed yet, so no round has been run on it. Each round's
-figures go in this table once it has been signed off, and round 1's are
-to be measured on the closed base.
+``ECO_ROUNDS`` in ``eco/eco.mk`` lists three rounds, each on the last
+one's routed and extracted database:
+
+=====  =====================  ===============================================
+Round  Script                 Edit
+=====  =====================  ===============================================
+1      ``eco/round1.tcl``     flavour swaps only, to a 5 ps margin; keeps
+                              every wire
+2      ``eco/round2.tcl``     sizing and buffering to a 10 ps margin on
+                              estimates, then hold repair; legalised and
+                              routed
+3      ``eco/round3.tcl``     flavour swaps only on round 2's routed wires,
+                              to a 5 ps margin
+=====  =====================  ===============================================
+
+No round has yet run on the base that sign-off judges, so the table
+below has no figures. The rounds' routing is the long step: on this
+block the router's check of the whole die, once a database is read back,
+found 4,304 violations in wires that had none when they were written
+(run H's clock fix, ``runs/run_h.rst``), and took 2 h 34 min to clear
+them with 15 nets open.
 
 =====  ===========  ===========  ==========  ==========  ========  =======
 Round  Setup WNS    Setup TNS    Hold WNS    Hold TNS    Touched   SLVT
        at SS (ps)   at SS (ps)   at FF (ps)  at FF (ps)  share     share
 =====  ===========  ===========  ==========  ==========  ========  =======
 1      --           --           --          --          --        --
+2      --           --           --          --          --        --
+3      --           --           --          --          --        --
 =====  ===========  ===========  ==========  ==========  ========  =======
 
-Trial on run H's closed database
---------------------------------
+Trial of round 2 on run H's closed database
+-------------------------------------------
+
+Rounds 1 and 2 ran with make on a copy of run H's closed final database
+before the clock fix (``ECO_START`` and ``ECO_BUILD`` pointed at scratch
+folders): round 1 in full with a 0 ps margin, as committed then (its
+routing kept every wire, its finish extracted), round 2 to the end of
+its edit. Figures are the flow's timer
+at 888.9 ps, func mode, both corners; SRAM paths are estimates.
+
+=========================  ===========  ===========  ==========
+Step                       Setup WNS    Setup TNS    Hold WNS
+                           at SS (ps)   at SS (ps)   at FF (ps)
+=========================  ===========  ===========  ==========
+Round 2 start (round 1's   -5.9         -5.9         +1.0
+extraction)
+Sizing and buffering       +10.0        0            -22.1
+Hold repair, 2 cells       +10.0        0            +1.0
+Legalised                  +10.0        0            +1.0
+=========================  ===========  ===========  ==========
+
+The edit added 151 cells (149 buffers, 2 hold cells), resized 221 and
+swapped 513 in flavour, 0.62% of the start's 142,478 cells; 48 resized
+cells moved in legalisation and 716 nets lost their wires. Its routing
+was not run, since the router needs the machine alone.
+
+Trial of round 1 on run H's closed database
+-------------------------------------------
 
 Round 1's edit step ran with make on run H's ``close.odb`` and its
 extraction (``ECO_START`` and ``ECO_BUILD`` pointed at scratch folders),

@@ -420,3 +420,78 @@ electrical, routing, drc, lvs    pass
 ir, power                        pass; 162.8 mW (estimates)
 every other check                pass or not applicable
 ===============================  ==============================================
+
+Clock pin slew fix
+------------------
+
+The clock fix stage (``make clock-fix``, ``flow/clock_fix.tcl`` and
+``flow/clock_fix_route.tcl``; the clock tree record gives the cause and
+the rules) ran on ``repair.odb`` and its extraction in 179 s at 8
+threads. It moved 13 register clock pins to other nets of their own
+root, with these arrival shifts at TT:
+
+==================================  =====  ========  ===================
+Registers                           Pins   TT slew   Shift at TT
+                                           before
+==================================  =====  ========  ===================
+AXI registers, off                  10     57.9 to   -1.7 to +1.2 ps
+``clknet_4_3_0_axi_clk``                   71.7 ps
+``u_fetch.beat_data[153]``          1      113.2 ps  +7.4 ps
+``u_interp.win_re[3]``              1      86.5 ps   +31.6 ps, hold cell
+                                                     on its scan input
+``u_template.set``                  1      57.7 ps   +33.0 ps, hold cell
+                                                     on its scan input
+==================================  =====  ========  ===================
+
+The two scan inputs had 15.8 and 26.5 ps of hold slack at FF. The stage
+took 43 fill cells out about the two hold cells and put 42 back, and the
+routing session had 15 nets to route.
+
+The routing session (14 threads, stepped schedule):
+
+==========================  ==========  =========
+Pass                        Violations  Elapsed
+==========================  ==========  =========
+Incremental (open nets,     4,304       50.7 min
+whole-die check)
+Iteration 3                 202         56.1 min
+Iteration 4                 7           16.1 min
+Iteration 5                 3           9.0 min
+Iteration 6                 3           7.3 min
+Iteration 7                 0           14.4 min
+==========================  ==========  =========
+
+The session ended with no violation after 2 h 34 min and wrote
+``clock_fix.odb``.
+
+With 15 nets open, the whole-die check found 4,304 violations in wires
+that the repair's routing had left with none; the first attempt, which
+refilled the whole die, read 2,696 by 60% of the check against 2,694
+here, so the fill was not their cause. Where they lay was not read.
+
+On ``clock_fix.odb`` and its extraction, ``scripts/clock_pin_slew.tcl``
+read the worst register or SRAM clock pin at 52.6 ps at TT, none over
+60 ps; 181 clock tree buffer inputs on 34 nets are still over 60 ps
+(135.0 ps at ``clk_trunk_buf``), which the sign-off check does not
+count.
+
+The closing swap stage then read setup -6.5 ps and hold -1.4 ps at FF
+on one scan path, ``u_search.u_seq.half_rotate[1]`` to
+``u_search.u_buf.first[131]``. Its launching register hangs on
+``clkbuf_leaf_36_clk_free_7``, a leaf of the mid-level net that lost two
+registers to the fix and was routed again, so the leaf's clock now
+arrives earlier. The stage now ends with hold swaps: the SLVT buffer
+that clocks the worst hold path's launching register goes to LVT, kept
+only if the worst hold slack gains and setup stays met.
+
+==========================  =========  =========  =========
+Step                        Setup WNS  Setup TNS  Hold WNS
+==========================  =========  =========  =========
+Routed, extracted           -6.5 ps    -7.6 ps    -1.4 ps
+Swap pass 1                 +19.4 ps   0          -1.4 ps
+Swap pass 2                 +20.1 ps   0          -1.4 ps
+Hold swap (leaf 36 to LVT)  +15.2 ps   0          +1.2 ps
+==========================  =========  =========  =========
+
+67 cells went to SLVT and one clock buffer to LVT (488 s). The finish
+stage read the same figures (+15.2 ps, +1.2 ps).

@@ -26,6 +26,9 @@ H    d7e8d3a  det. route  --        --        --     --        0       139,911  
 H    ba7269d  repair      +8.1      0.0       +5.0   --        --      142,478  edit, flow timer, 2,499 hold cells
 H    ba7269d  sign-off    -7.4      -8.2      +1.0   --        0       142,478  repair routed, 4 h 43 min
 H    6e62bed  close       +20.0     0.0       +1.0   --        0       142,478  59 swaps, flow timer, wires kept
+H    6e62bed  sign-off    +20.1     0.0       +1.0   --        0       142,478  closed base, full run, clocks open
+H    6c9a500  clock fix   -6.5      -7.6      -1.4   --        0       142,480  13 registers moved, 2 h 34 min route
+H    6c9a500  close       +15.2     0.0       +1.2   --        0       142,480  67 swaps, 1 LVT leaf buffer
 ===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
 
 Run F's clock tree stage repaired setup from -174.7 ps (clock gate
