@@ -5,18 +5,19 @@ BANNU-GPM integration notes
 inter-prediction pipes of the video decoder instantiate the same
 database. It is delivered twice: the base database, to be signed off at
 1.08 GHz (``clk`` at 925.9 ps), and the ECO database, to be signed off at
-1.125 GHz (888.9 ps). Neither is signed off yet. The ECO changes only cell sizes, flavours and
-buffers, so the outline, pins, SRAM places, clock trees and supply pins
+1.125 GHz (888.9 ps). Neither is signed off yet: the base passes the
+sign-off command but misses the clock insertion, skew and balance
+limits, and the ECO database has not been built (the README gives what
+is open). The ECO changes only cell sizes, flavours and buffers, so the outline, pins, SRAM places, clock trees and supply pins
 of the two are the same, and you can place either one in the same spot.
 These notes give what you need to place, feed, clock and test the block.
 The ports and their protocols are in the interface document, and the
 function in the specification.
 
-Figures marked *run F* come from run F, a routed database of the base
-that is not closed (its detailed route is unfinished). Figures marked
-*run G* come from run G's routed database before its post-route repair. They show the
-order of magnitude and will change. A figure that must wait for the
-closed base is marked "to be measured on the closed base".
+Figures marked *run H* come from run H's closed base database (the flow
+of the README's figures) as read by the sign-off command or the own
+checks; the README's table names the run and commit of each. Figures
+of the ECO database are to be measured on it.
 
 Outline and pins
 ----------------
@@ -106,18 +107,21 @@ figure that a neighbour's registers line up with.
 =========  ===============  =============  ==================  =============
 Corner     ``clk`` largest  ``clk`` mean   ``axi_clk`` mean    Source
 =========  ===============  =============  ==================  =============
-SS         383.4 ps         329.6 ps       303.9 ps            run F
-TT         308.2 ps         260.6 ps       240.0 ps            run F
-FF         276.7 ps         224.8 ps       205.0 ps            run F
+SS         448.4 ps         400.7 ps       387.3 ps            run H
+TT         373.6 ps         327.0 ps       305.8 ps            run H
+FF         335.5 ps         288.1 ps       261.1 ps            run H
 =========  ===============  =============  ==================  =============
 
-Run F misses the insertion limit at SS, its ``clk`` skew is 96.1 ps
-against the 80 ps limit, and its ``axi_clk`` tree arrives 25.7 ps ahead
-of ``clk`` against the 20 ps limit. The ``clk`` tree has since been
-rebuilt as a placed trunk with levelled branches (the specification's
-section on clock trees), so the figures that you balance to are to be
-measured on the closed base. The ECO keeps the clock trees' cells
-and places, and its own figures are to be measured on the ECO database.
+These are arrivals at every register and SRAM clock pin from the clock
+pin, read by the own clock check on the extracted database without
+derates. The block misses the specification's limits here: ``clk``
+reaches 448.4 ps at SS against 350 ps, its skew is 82.0 ps against
+80 ps, and ``axi_clk``'s mean arrives 27.0 ps ahead of ``clk``'s at FF
+against 20 ps. Three tree structures have been tried (the clock tree
+record). Balance your tree to the means above, at each corner. The port
+registers themselves stay within the sign-off port skew limits: 44.4 ps
+about their mean on ``clk`` (limit 46.3 ps) and 44.7 ps on ``axi_clk``
+(limit 92.6 ps) at SS. The ECO keeps the clock trees' cells and places.
 
 Scan shift runs both clocks at 100 MHz on one waveform from the tester.
 
@@ -160,11 +164,13 @@ Bump pad                     16 um, joined to the M9 straps of its own rail
 Grid inside the block        M1 and M2 rails, 0.22 um M8 strips on every
                              rail line, M9 straps on a 2.92 um pitch a rail
 Static drop limit            3% of the supply (21 mV) on each rail
-Power on the workload        160.5 mW at TT, 0.7 V (run G, estimate)
-Supply current               about 229 mA a rail at TT (run G, estimate)
-Drop, worst cell             1.86% on VDD, 1.64% on VSS (run G, routed,
-                             before repair, estimate)
-Drop, average                0.39% on VDD (2.7 mV, same run)
+Power on the workload        162.8 mW at TT, 0.7 V (run H, estimate), of
+                             which 120.5 mW in the SRAMs and 15.5 mW in
+                             the clock trees
+Supply current               about 233 mA a rail at TT (run H, estimate)
+Drop, worst                  1.79% (12.5 mV) on VDD at SRAM
+                             ``u_p0s_3``, 1.61% (11.3 mV) on VSS (run H,
+                             estimate)
 ===========================  =============================================
 
 The 3% limit is this block's share of the drop. It is measured from the
@@ -172,12 +178,11 @@ bump pads to the cells, with the grid fed only at the pads, and the drop
 in your package, bumps and wiring up to the pads comes on top of it. Run
 F missed the limit because its M9 straps alone fed the bank columns that
 no bump covers. The present mesh, which the specification's section on
-the power grid derives, passed sign-off's drop check on run G. The
+the power grid derives, passes sign-off's drop check on run H. The
 power assumes
 2.5 mW for each active 256 x 128 SRAM and 1.5 mW for each other active
 SRAM, since the SRAMs have no power model. The drop and the supply
-current of the closed base are to be measured on the closed base, and
-those of the ECO database on that database.
+current of the ECO database are to be measured on that database.
 
 Scan
 ----
@@ -186,20 +191,22 @@ The block has full scan with clock gating. ``scan_en`` high selects shift
 in every scan flop and opens every clock gate. ``scan_out`` is tied low
 in the RTL and comes from the chains after scan insertion.
 
-=========  ===========  ======  =================  =========
-Chain      Clock        Flops   ``scan_out``       Source
-=========  ===========  ======  =================  =========
-0 to 6     ``clk``      2,381   inverted           run F
-7          ``clk``      2,380   true               run F
-8          ``axi_clk``  141     inverted           run F
-=========  ===========  ======  =================  =========
+=========  ===========  ======  =========
+Chain      Clock        Flops   Source
+=========  ===========  ======  =========
+0 to 7     ``clk``      2,441   run H
+           or 2,442
+8          ``axi_clk``  142     run H
+=========  ===========  ======  =========
 
+Chains 0, 2, 4 and 6 hold 2,442 flops and chains 1, 3, 5 and 7 hold
+2,441.
 The ASAP7 scan flop has only an inverting output, so a chain inverts
-when it holds an odd number of flops. Every one of the 19,188 flops is on
+when it holds an odd number of flops. Every one of the 19,674 flops is on
 a chain, and no chain mixes the clocks. The chain lengths are fixed by
 the base's scan stitching, and the ECO adds no flop, so both databases
-have the same chains. A shift simulation of run F's netlist passes every
-chain. Capture and the test patterns are left to your test generation.
+have the same chains. The own shift simulation of run H's netlist passes
+every chain with no fault. Capture and the test patterns are left to your test generation.
 
 Views and corners
 -----------------
@@ -249,15 +256,12 @@ power is an estimate for the same reason.
 The following was not yet run or is not yet met when these notes were
 written:
 
-* The base is not closed. On run G, LVS, DRC, the supply drop and the
-  clocks check pass; setup and hold, slew on seven nets, three router
-  violations, the register comparison with the RTL, the clock insertion
-  delay (459.6 ps at SS) and the ``axi_clk`` balance are open. Every run
-  F figure above is to be measured on the closed base, since the grid and
-  clock tree have changed since run F.
-* The ECO's first round has been tried on run F's database only, up to
-  its routing step, and the ECO run record gives its figures. There is
-  no routed ECO database yet, so the ECO views and every ECO figure are
-  to be measured on the ECO database.
-* The base views have been written from run F only, and have not been
-  read back into a parent design.
+* The base passes the sign-off command (run H, SIGNOFF PASS), but the
+  own clock check misses the insertion delay, skew and ``axi_clk``
+  balance given under `Clocks`_, so the block is not signed off.
+* The ECO's rounds have run on run H's database only in trials, and its
+  figures are in the ECO record. The ECO database and its views are to
+  be measured and written from the signed-off base.
+* The base views were written by ``make views-base`` from run H's
+  database before its clock fix, as a trial of the scripts; they have not
+  been written from the final base, nor read back into a parent design.

@@ -209,3 +209,17 @@ wires all over, and the router's check had found 2,696 violations at 60%
 of the die when it was stopped. The stage now takes out only the fill
 within 3 um of each hold cell, on its row and the rows either side (43
 cells, 42 put back).
+
+On run H the stage moved all 13 registers over 54 ps (10 AXI registers
+with shifts of -1.7 to +1.2 ps, ``u_fetch.beat_data[153]`` +7.4 ps, and
+``u_interp.win_re[3]`` and ``u_template.set`` +31.6 and +33.0 ps with a
+hold cell each), and its routing ended clean after 2 h 34 min
+(``runs/run_h.rst``). Read at TT on the routed extraction, the worst
+register or SRAM clock pin went from 113.2 to 52.6 ps, none over 60 ps.
+The skew at SS in the own clock check went from 97.9 to 82.0 ps, since
+the two early registers on mid-level nets had set its low end; the
+insertion delay (448.4 ps) and the ``axi_clk`` balance (27.0 ps at FF)
+did not change in substance. 181 clock tree buffer inputs on 34 nets
+remain over 60 ps at TT, up to 135.0 ps at ``clk_trunk_buf``: the
+trunk's and the ``axi_clk`` level-3 wires are long, and sign-off does
+not count buffer inputs, so they were left for a later tree.

@@ -495,3 +495,30 @@ Hold swap (leaf 36 to LVT)  +15.2 ps   0          +1.2 ps
 
 67 cells went to SLVT and one clock buffer to LVT (488 s). The finish
 stage read the same figures (+15.2 ps, +1.2 ps).
+
+Full sign-off after the clock fix
+---------------------------------
+
+``signoff run signoff/bannu_gpm.toml --record -j 7`` (signoff 1.6d) on
+the final database of commit 756163e (finish from ``close.odb``, nets
+named apart from instances) gave **SIGNOFF PASS** in 52 min, beside a CI
+run, and renewed ``runs/signoff.csv``. A first start on the finish of
+commit 6c9a500 was stopped when the own netlist simulations refused two
+hold cells that shared their names with their nets.
+
+===============================  ==============================================
+Check                            Result
+===============================  ==============================================
+slack                            36 of 36: setup +15.2 ps at SS, hold +1.2 ps
+                                 at FF, both modes
+clocks                           16 of 16: worst register clock pin 44.0 ps at
+                                 TT, 0 of 19,674 over 60 ps; port skew 44.4 ps
+                                 on ``clk`` (limit 46.3 ps)
+electrical, routing, drc, lvs    pass
+ir, power                        pass; drop 1.79% (12.5 mV) on VDD, 162.8 mW
+                                 (estimates)
+every other check                pass or not applicable
+own ``clock_latency_skew``       fail: clk 448.4 ps, axi_clk 426.7 ps at SS,
+                                 skew 82.0 ps at SS, balance 27.0 ps at FF
+other own checks                 pass (4 of 5)
+===============================  ==============================================

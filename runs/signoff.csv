@@ -3,17 +3,17 @@ bannu_gpm,bench_cu16_cycles,267
 bannu_gpm,bench_cu16_search_cycles,247
 bannu_gpm,bench_lanes,32
 bannu_gpm,bench_latency_cycles,1662
-bannu_gpm,cell_area_um2,19844.8
+bannu_gpm,cell_area_um2,19845
 bannu_gpm,core_area_um2,85711.2
 bannu_gpm,cu16_cycles_at_32_lanes,267
 bannu_gpm,die_area_um2,91866.1
 bannu_gpm,excepted_endpoints,8
 bannu_gpm,exceptions,6
-bannu_gpm,hold_slack_ns,0.000999
+bannu_gpm,hold_slack_ns,0.001155
 bannu_gpm,max_delays_ns,0.9259
 bannu_gpm,period_ns,0.9259
-bannu_gpm,power_mw,162.82
-bannu_gpm,setup_slack_ns,0.020133
+bannu_gpm,power_mw,162.818
+bannu_gpm,setup_slack_ns,0.015241
 bannu_gpm,synth_cells,119492
 bannu_gpm,timed_endpoints,85622
-bannu_gpm,wire_length_um,1.27104e+06
+bannu_gpm,wire_length_um,1.27112e+06

@@ -29,6 +29,7 @@ H    6e62bed  close       +20.0     0.0       +1.0   --        0       142,478  
 H    6e62bed  sign-off    +20.1     0.0       +1.0   --        0       142,478  closed base, full run, clocks open
 H    6c9a500  clock fix   -6.5      -7.6      -1.4   --        0       142,480  13 registers moved, 2 h 34 min route
 H    6c9a500  close       +15.2     0.0       +1.2   --        0       142,480  67 swaps, 1 LVT leaf buffer
+H    756163e  sign-off    +15.2     0.0       +1.2   --        0       142,480  SIGNOFF PASS, full run
 ===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
 
 Run F's clock tree stage repaired setup from -174.7 ps (clock gate
