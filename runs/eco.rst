@@ -238,7 +238,7 @@ Routing the round
 ~~~~~~~~~~~~~~~~~
 
 The round's detailed route did not finish within the memory that a
-helper run may use beside the main flow. A plain ``detailed_route`` of
+second run may use beside the main flow. A plain ``detailed_route`` of
 the edited block reached 25 GB a tenth of the way into its first
 iteration, at four threads::
 
