@@ -10,6 +10,8 @@ ECO_ROUNDS := round1 round2 round3
 
 # Repair and routing
 ECO_THREADS         := 8
+# The router runs alone at the main flow's detailed-route count: about 48 GB at its peak, with swap behind it.
+ECO_ROUTE_THREADS   := 14
 # The swap rounds keep a few picoseconds for the difference between the flow's extraction and sign-off's.
 ECO_SETUP_MARGIN_PS := 5
 # A round that routes aims higher, for the difference between its estimates and the extraction.
@@ -20,6 +22,7 @@ ECO_SWAP_PASSES     := 8
 ECO_ROUTE_END_ITER  ?= 64
 
 ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -threads $(ECO_THREADS) -no_init -exit
+ECO_ROUTE_OPENROAD := THREADS=$(ECO_ROUTE_THREADS) openroad -threads $(ECO_ROUTE_THREADS) -no_init -exit
 ECO_SECTIONS := Kit views|Liberty by corner and flavour|Floorplan|Placement|Clock tree|Routing|Finish
 export ECO_SETUP_MARGIN_PS ECO_ROUTE_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS ECO_SWAP_PASSES ECO_ROUTE_END_ITER
 
@@ -40,7 +43,7 @@ $(ECO_BUILD)/$(1)/edit.odb: $(2) $(ECO_BUILD)/keys/$(1)_edit
 	@$$(call eco_run,$(1)_edit,ECO_INPUT=$(2) ECO_EDIT=$$@ ECO_REPORTS=$(ECO_BUILD)/$(1)/reports $(ECO_OPENROAD) eco/$(1).tcl)
 $(ECO_BUILD)/$(1)/bannu_gpm.odb: $(ECO_BUILD)/$(1)/edit.odb $(ECO_BUILD)/keys/$(1)_route
 	@$$(call eco_run,$(1)_route,ECO_EDIT=$(ECO_BUILD)/$(1)/edit.odb ECO_ROUTED=$(ECO_BUILD)/$(1)/routed.odb \
-	  ECO_REPORTS=$(ECO_BUILD)/$(1)/reports $(ECO_OPENROAD) eco/route.tcl)
+	  ECO_REPORTS=$(ECO_BUILD)/$(1)/reports $(ECO_ROUTE_OPENROAD) eco/route.tcl)
 	@$$(call eco_run,$(1)_finish,ECO_ROUTED=$(ECO_BUILD)/$(1)/routed.odb ECO_OUTPUT=$(ECO_BUILD)/$(1) \
 	  ECO_REPORTS=$(ECO_BUILD)/$(1)/reports $(ECO_OPENROAD) eco/finish.tcl)
 $(ECO_BUILD)/$(1)/timing.txt: $(ECO_BUILD)/$(1)/bannu_gpm.odb $(ECO_BUILD)/keys/$(1)_report
