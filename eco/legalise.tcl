@@ -2,10 +2,6 @@
 
 # Sort the cells by what the round did to them
 # A change of flavour alone keeps the footprint and pin shapes, so such a cell stays where it is. The repair still drops its nets' wires, and the routing session routes every net without wires.
-proc flavourless {name} {
-  regsub {_ASAP7_75t_(SL|L|R)$} $name {} base
-  return $base
-}
 set added [dict create]
 set resized [dict create]
 set swapped [dict create]

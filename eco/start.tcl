@@ -31,6 +31,11 @@ report_slack "start"
 proc is_physical {master} {
   expr {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]}
 }
+# A cell's name without its flavour
+proc flavourless {name} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $name {} base
+  return $base
+}
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   if {[is_physical [$inst getMaster]]} continue

@@ -18,6 +18,24 @@ for {set pass 1} {$pass <= $::env(ECO_SWAP_PASSES)} {incr pass} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns $::env(ECO_REPAIR_TNS) \
     -sequence vt_swap -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp -verbose
+  # Keep each swap within its own cell
+  # The resizer counts BUFx4 and the hold buffer HB4xp67 as flavours of one footprint, but their pins differ, so such a swap is turned into the start cell's own twin of the chosen flavour.
+  set twins 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    set start_master [lindex [dict get $start_cells $name] 0]
+    set master [[$inst getMaster] getName]
+    if {[flavourless $master] eq [flavourless $start_master]} continue
+    regexp {_ASAP7_75t_(SL|L|R)$} $master -> flavour
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      error "eco: no single cell $name to set back"
+    }
+    replace_cell $cell "[flavourless $start_master]_ASAP7_75t_$flavour"
+    incr twins
+  }
+  puts "eco: swap pass $pass, $twins swaps across cells set back to the start cell's twin"
   # A swap keeps the wires, so the start's extraction still holds for every net; the repair had put estimates on the swapped cells' nets.
   foreach corner {slow fast} {
     read_spef -corner $corner $start_spef
