@@ -10,7 +10,13 @@ foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $design_input].spef
 }
 set ::clock_tree_built 1
-read_constraints $::env(ECO_SDC)
+# The shift constraints set their period at file level and read it as a global, so they are read at global level.
+if {$mode eq "shift"} {
+  puts "load: reading $::env(ECO_SDC)"
+  uplevel #0 [list source $::env(ECO_SDC)]
+} else {
+  read_constraints $::env(ECO_SDC)
+}
 
 # Report the worst paths and slack
 report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} > $report_dir/${mode}_setup_paths.txt

@@ -12,10 +12,10 @@ est::set_parasitics_src placement
 
 # Repair setup by sizing and buffering
 # Round 1 swapped every cell that a swap could speed. The paths left run through SLVT cells over long wires into clock gate enables, and the flow bars the clock gates themselves, so the repair sizes their drivers and buffers their wires. Gate cloning, pin swaps and buffer removal change more than a timing ECO may, and are left out. The margin covers the routing of the edited nets.
-# The repair's last gasp is left out too: on run H's base it resized 458 more cells after the repair's last step and took the worst slack from +3.6 to -17.2 ps.
 repair_timing -setup -setup_margin $::env(ECO_ROUTE_SETUP_MARGIN_PS) -repair_tns $::env(ECO_REPAIR_TNS) \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 report_slack "after sizing and buffering"
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_dir/edit_setup_paths.txt
 
 # Repair hold if the edit took any, with the hold cells freed for it alone
 if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $::env(ECO_HOLD_MARGIN_PS)]} {
