@@ -263,5 +263,7 @@ written:
   figures are in the ECO record. The ECO database and its views are to
   be measured and written from the signed-off base.
 * The base views were written by ``make views-base`` from run H's
-  database before its clock fix, as a trial of the scripts; they have not
-  been written from the final base, nor read back into a parent design.
+  final database (every view, 8 min at 4 threads). The first entry of
+  ``pred_data[0]``'s rising clock-to-output table reads 540.6, 422.0 and
+  358.4 ps in the slow, typical and fast models. No view has been read
+  back into a parent design.
