@@ -5,78 +5,58 @@
 source eco/swaps.tcl
 
 # Close hold by flavour swaps
-# Round 2's routed database reads hold short at FF on scan-input paths from registers that round 2 swapped to SLVT. An SLVT cell on the worst hold path, or else the SLVT buffer that clocks its launching register, goes back to LVT, which slows the path by a few picoseconds and keeps every wire. A swap stays only if that endpoint's hold slack gains and setup keeps the round's margin, or its slack before the swap if that was lower.
+# Round 2's routed database reads hold short at FF on scan-input paths from registers that round 2 swapped to SLVT. Each pass takes every path with hold short of the target, swaps the first SLVT cell on it (the launching register, when it is SLVT) back to LVT, which slows the path by a few picoseconds and keeps every wire, and times the round again on the start's extraction. A swap's nets get estimates until then, so a pass is judged only after that reading: one that leaves setup short of the round's margin, or of its slack before the pass if that was lower, is undone and ends the loop.
 set hold_target [sta::time_ui_sta $::env(ECO_HOLD_MARGIN_PS)]
 set setup_margin [sta::time_ui_sta $::env(ECO_SETUP_MARGIN_PS)]
-set hold_steps 100
+set hold_passes 4
 set hold_swaps 0
-set tried [dict create]
-
-# Swap one cell to LVT and keep it only if it helps
-proc try_lvt {cell endpoint} {
-  global setup_margin
-  set master [get_property $cell ref_name]
-  set setup_before [sta::worst_slack_cmd max]
-  set hold_before [get_property $endpoint slack_min]
-  replace_cell $cell [regsub {_SL$} $master _L]
-  set setup_floor [expr {min($setup_before, $setup_margin)}]
-  if {[get_property $endpoint slack_min] > $hold_before && [sta::worst_slack_cmd max] >= $setup_floor} {
-    return 1
+proc read_start_spef {} {
+  global start_spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $start_spef
   }
-  replace_cell $cell $master
-  return 0
 }
-
-for {set step 0} {$step < $hold_steps} {incr step} {
+for {set pass 1} {$pass <= $hold_passes} {incr pass} {
   if {[sta::worst_slack_cmd min] >= $hold_target} break
-  set path [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
-  set endpoint [get_property $path endpoint]
-
-  # SLVT cells on the data path, the launching register included
-  set candidates {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set cell [get_cells -of_objects $pin]
-    if {[regexp {_SL$} [get_property $cell ref_name]] && ![dict exists $tried [get_full_name $cell]]} {
-      lappend candidates $cell
-    }
-  }
-
-  # Else the SLVT buffer that clocks the launching register
-  if {![llength $candidates]} {
-    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path startpoint]]]/CLK]
-    if {[llength $clock_pin] == 1} {
-      set buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction==output"]]
-      if {[llength $buffer] == 1 && [regexp {^BUF.*_SL$} [get_property $buffer ref_name]] && ![dict exists $tried [get_full_name $buffer]]} {
-        lappend candidates $buffer
+  set setup_before [sta::worst_slack_cmd max]
+  set hold_before [sta::worst_slack_cmd min]
+  set swaps [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {_SL$} $master] && ![dict exists $swaps [get_full_name $cell]]} {
+        dict set swaps [get_full_name $cell] [list $cell $master]
+        break
       }
     }
   }
-  if {![llength $candidates]} {
-    puts "eco: the hold path to [get_full_name $endpoint] has no SLVT cell left to swap"
+  if {![dict size $swaps]} {
+    puts "eco: hold pass $pass finds no SLVT cell on the paths short of hold"
     break
   }
-
-  # Take the first candidate that helps
-  set kept 0
-  foreach cell $candidates {
-    dict set tried [get_full_name $cell] 1
-    if {[try_lvt $cell $endpoint]} {
-      incr hold_swaps
-      set kept 1
-      puts "eco: [get_full_name $cell] swapped to LVT for the hold path to [get_full_name $endpoint]"
-      break
+  dict for {name entry} $swaps {
+    lassign $entry cell master
+    replace_cell $cell [regsub {_SL$} $master _L]
+  }
+  read_start_spef
+  report_slack "after hold pass $pass, [dict size $swaps] cells to LVT"
+  set setup_floor [expr {min($setup_before, $setup_margin)}]
+  if {[sta::worst_slack_cmd max] < $setup_floor || [sta::worst_slack_cmd min] <= $hold_before} {
+    dict for {name entry} $swaps {
+      lassign $entry cell master
+      replace_cell $cell $master
     }
+    read_start_spef
+    report_slack "hold pass $pass undone"
+    break
   }
-  if {!$kept} {
-    puts "eco: no swap on the hold path to [get_full_name $endpoint] gains hold with setup kept"
+  incr hold_swaps [dict size $swaps]
+  dict for {name entry} $swaps {
+    puts "eco: $name swapped to LVT for hold"
   }
-}
-
-# Time the round on the start's extraction again, since a swap keeps the wires
-foreach corner {slow fast} {
-  read_spef -corner $corner $start_spef
 }
 report_slack "after $hold_swaps hold swaps"
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_dir/edit_hold_paths.txt
