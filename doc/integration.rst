@@ -7,9 +7,11 @@ database. It is delivered twice: the base database, to be signed off at
 1.08 GHz (``clk`` at 925.9 ps), and the ECO database, to be signed off at
 1.125 GHz (888.9 ps). Neither is signed off yet: the base passes the
 sign-off command but misses the clock insertion, skew and balance
-limits, and the ECO database has not been built (the README gives what
-is open). The ECO changes only cell sizes, flavours and buffers, so the outline, pins, SRAM places, clock trees and supply pins
-of the two are the same, and you can place either one in the same spot.
+limits, and the ECO database meets setup at 888.9 ps but misses hold by
+5.0 ps on seven paths (the README gives what is open). The ECO changes
+only cell sizes, flavours and buffers, so the outline, pins, SRAM
+places, clock trees and supply pins of the two are the same, and you
+can place either one in the same spot.
 These notes give what you need to place, feed, clock and test the block.
 The ports and their protocols are in the interface document, and the
 function in the specification.
@@ -17,7 +19,8 @@ function in the specification.
 Figures marked *run H* come from run H's closed base database (the flow
 of the README's figures) as read by the sign-off command or the own
 checks; the README's table names the run and commit of each. Figures
-of the ECO database are to be measured on it.
+marked *ECO* come from round 3's database (``runs/eco.rst``), read the
+same way.
 
 Outline and pins
 ----------------
@@ -114,7 +117,9 @@ FF         335.5 ps         288.1 ps       261.1 ps            run H
 
 These are arrivals at every register and SRAM clock pin from the clock
 pin, read by the own clock check on the extracted database without
-derates. The block misses the specification's limits here: ``clk``
+derates. The ECO database reads the same ``clk`` means and ``axi_clk``
+means within 0.6 ps (386.7, 305.2 and 260.6 ps), with ``clk`` reaching
+449.3 ps at SS, a skew of 81.2 ps and a balance of 27.5 ps at FF (ECO). The block misses the specification's limits here: ``clk``
 reaches 448.4 ps at SS against 350 ps, its skew is 82.0 ps against
 80 ps, and ``axi_clk``'s mean arrives 27.0 ps ahead of ``clk``'s at FF
 against 20 ps. Three tree structures have been tried (the clock tree
@@ -259,9 +264,12 @@ written:
 * The base passes the sign-off command (run H, SIGNOFF PASS), but the
   own clock check misses the insertion delay, skew and ``axi_clk``
   balance given under `Clocks`_, so the block is not signed off.
-* The ECO's rounds have run on run H's database only in trials, and its
-  figures are in the ECO record. The ECO database and its views are to
-  be measured and written from the signed-off base.
+* The ECO database meets setup at 888.9 ps (+5.1 ps at SS) and misses
+  hold by 5.0 ps at FF on seven paths into ``u_interp.window`` and the
+  template slots, in both modes: its second round turned 14 of the
+  base's hold cells into plain buffers. Its views were written by
+  ``make views-eco`` (every view, about 10 min); the timing models carry
+  that miss.
 * The base views were written by ``make views-base`` from run H's
   final database (every view, 8 min at 4 threads). The first entry of
   ``pred_data[0]``'s rising clock-to-output table reads 540.6, 422.0 and

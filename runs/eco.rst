@@ -26,21 +26,118 @@ Round  Script                 Edit
                               to a 5 ps margin
 =====  =====================  ===============================================
 
-No round has yet run on the base that sign-off judges, so the table
-below has no figures. The rounds' routing is the long step: on this
-block the router's check of the whole die, once a database is read back,
-found 4,304 violations in wires that had none when they were written
-(run H's clock fix, ``runs/run_h.rst``), and took 2 h 34 min to clear
-them with 15 nets open.
+Rounds on run H's final base
+----------------------------
 
-=====  ===========  ===========  ==========  ==========  ========  =======
-Round  Setup WNS    Setup TNS    Hold WNS    Hold TNS    Touched   SLVT
-       at SS (ps)   at SS (ps)   at FF (ps)  at FF (ps)  share     share
-=====  ===========  ===========  ==========  ==========  ========  =======
-1      --           --           --          --          --        --
-2      --           --           --          --          --        --
-3      --           --           --          --          --        --
-=====  ===========  ===========  ==========  ==========  ========  =======
+``make eco`` ran the three rounds on run H's signed-off final database
+with the scripts of commit de01ed6. Each row is the
+round's own timing at 888.9 ps on its own extraction
+(``eco/report.tcl``, both corners loaded, ``build/bannu_gpm_eco/ROUND/timing.txt``);
+the counts come from the own check ``eco_disturbance`` and the SLVT share
+from ``slvt_share``. SRAM paths rest on typical-only views (estimates).
+
+=====  ==========  ==========  ==========  ==========  ===========  ========  ========  ======  ======  ========  ======
+Round  Setup WNS   Setup TNS   Hold WNS    Hold TNS    Shift mode   Resized   Swapped   Added   Moved   Touched   SLVT
+       SS (ps)     SS (ps)     FF (ps)     FF (ps)     setup/hold                                                share
+=====  ==========  ==========  ==========  ==========  ===========  ========  ========  ======  ======  ========  ======
+start  -21.8       -3,595.9    +1.2        0.0         --           --        --        --      --      --        5.86%
+1      -5.0        -5.0        +1.2        0.0         +867.8/+3.3  0         1,660     0       0       1.17%     7.03%
+2      -2.9        -11.6       -5.0        -14.8       +867.8/+3.3  129       597       94      34      0.58%     7.43%
+3      +5.1        0.0         -5.0        -14.8       +867.8/+3.3  0         42        0       0       0.03%     7.46%
+=====  ==========  ==========  ==========  ==========  ===========  ========  ========  ======  ======  ========  ======
+
+The start row is round 1's first timing of the base's final database at
+888.9 ps. Round 3's database is the ECO database; its sign-off is in
+`ECO sign-off`_.
+
+Round 1 swapped 1,660 cells in four passes (-21.8, -12.4, -8.0, -5.0,
+-5.0 ps). Its first attempt stopped on its own check: the resizer counts
+``BUFx4`` and the hold buffer ``HB4xp67`` as flavours of one footprint
+and swapped 13 cells across them, whose pins differ. A swap round now
+sets such a swap back to the start cell's own twin of the chosen
+flavour, after each pass.
+
+Round 2 sized 129 cells, swapped 597 and added 94 buffers (2 to split
+loads); 34 resized cells moved in legalisation and 1,876 nets were routed
+again. Its edit read -17.2 ps on estimates. The worst path runs from
+``u_interp.h_coef_horizontal[18]`` over the coefficient broadcast net
+(13 loads, 51 fF): extracted, that net's wire takes 81.6 ps; on Steiner
+estimates it takes 114.7 ps (scratch session on round 1's database,
+``estimate_parasitics -placement`` against its SPEF), and the whole
+round 1 database reads -57.3 ps on estimates against -5.0 ps extracted.
+The figure after the edit is therefore pessimistic for every long net
+that the edit touched, and the round was routed as it stood. Routed and
+extracted it reads -2.9 ps. Its route took 3 h 1 min at 14 threads:
+the incremental pass found 5,473 violations in 56 min, and iterations 3
+to 7 left 1,103, 20, 4, 4 and 0.
+
+Round 2 also cost hold: its database reads -5.0 ps at FF on seven
+paths into ``u_interp.window`` (scan inputs and the window's shift
+paths) and one into the template slots, where round 1's database read
+no hold slack below +1.2 ps. The own check ``eco_disturbance`` names the
+cause: of round 2's 129 resized cells, 14 are base hold cells
+(``hold34323`` and on) that the repair turned from ``HB4xp67`` LVT into
+``BUFx4`` SLVT, which the resizer counts as flavours of one footprint,
+as in round 1. The check counts them as changed in function and fails.
+
+Round 3 swapped 42 cells for setup in four passes (-2.9, -0.1, +4.1,
++4.6, +5.1 ps) and then tried hold by swaps. Its first form swapped one
+SLVT cell at a time and judged each swap at once; the estimates that a
+swap puts on the cell's nets, its register's clock net among them,
+refused every swap. Its present form swaps a pass at a time and times
+the pass on the extraction again: the one SLVT cell on the seven paths
+(the launching register ``u_interp.h_coef_horizontal[17]``) took hold
+from -5.0 to -2.8 ps but setup from +5.1 to -1.3 ps, so the pass was
+undone. A scratch session on round 3's database then swapped the seven
+launching registers' SLVT clock buffers to LVT: hold -5.0 to -2.8 ps
+(TNS -14.8 to -6.1 ps), setup +5.1 to -0.2 ps. Flavour swaps alone
+therefore do not close hold here. The fix is in round 2: keep the hold
+cells out of its repair, or set them back as round 1 does, and route
+round 2 again (about three hours alone), then round 3.
+
+ECO sign-off
+------------
+
+``signoff run signoff/bannu_gpm_eco.toml --out build/signoff/bannu_gpm_eco -j 10``
+ran in full on round 3's database (configuration of commit de01ed6)::
+
+   PASS  size         2 of 2 items passed
+   FAIL  structure    6 of 7 items passed
+           fail listed: 47 [[allow]] names that match no finding: constant_output ...
+   PASS  frozen       6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  power        3 of 4 items passed
+           fail period/clk: the workload test=workload runs clk at 0.926 ns, and
+           the mode func signs it off at 0.8889 ns
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.004982 ns (at least 0), u_interp.h_coef_horizontal[17]
+           to u_interp.window[46]/SI; 7 of 42526 endpoints miss, by 0.01485 ns in all
+           fail hold/shift/FF: the same
+   PASS  drc          3 of 3 items passed
+
+The run's remaining checks (clocks, routing, sdc, ir, goals and the
+others) had not reported when this record was written.
+
+Setup meets 888.9 ps with +5.1 ps at SS in ``func`` mode; the sign-off
+timer and the rounds' own reports agree to 0.1 ps. Two of the failures
+were the configuration's: its constant-output allowances, which the
+base's configuration had dropped once synthesis kept every register,
+and the power workload, which ran the bench at the base's period. The
+configuration now drops the allowances and runs the workload with
+``+period_ns=0.8889`` (the bench takes the first period it is given), and
+``signoff run signoff/bannu_gpm_eco.toml --only structure,power,ir --out
+build/signoff/bannu_gpm_eco_fix`` then gave::
+
+   PASS  structure    7 of 7 items passed
+   PASS  power        4 of 4 items passed
+
+with ``ir`` still running when this record was written.
+
+The hold miss stands in ``signoff/pending``.
+
 
 Trial of round 2 on run H's closed database
 -------------------------------------------

@@ -25,6 +25,10 @@ start = "$base/bannu_gpm.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "After netlist freeze the RTL, outline, SRAM placement, pins and clock tree stay as signed off at 1.08 GHz, so that chip integration keeps one floorplan and one clock plan. A round may only resize cells, swap their flavour and add buffers. Placement and wires are left out, because resized and added cells are legalised and their nets rerouted."
 
+# The power workload runs the core clock at the ECO period; the bench takes the first period_ns that it is given.
+[power]
+workload = "test=workload +period_ns=0.8889"
+
 # The core period goes to 888.9 ps through the constraints' own variable. Shift mode does not depend on it.
 [[mode]]
 name = "func"
@@ -87,21 +91,6 @@ reason = "At 32 lanes the above sweep has an even number of tiles and a centre j
 module = "gpm_search_seq"
 text = ["if (32'(job_column) + 1 < LEFT_TILES) begin"]
 reason = "LEFT_TILES is 1 at 32 lanes, so the left stream has one column tile a band. The second column tile serves 24 lanes."
-
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "The registers answer only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0."
-
-[[allow]]
-what = "constant_output"
-names = ["pred_data[10]", "pred_data[11]", "pred_data[12]", "pred_data[13]", "pred_data[14]", "pred_data[15]", "pred_data[26]", "pred_data[27]", "pred_data[28]", "pred_data[29]", "pred_data[30]", "pred_data[31]", "pred_data[42]", "pred_data[43]", "pred_data[44]", "pred_data[45]", "pred_data[46]", "pred_data[47]", "pred_data[58]", "pred_data[59]", "pred_data[60]", "pred_data[61]", "pred_data[62]", "pred_data[63]"]
-reason = "Each 16-bit prediction sample holds a 10-bit value, so its top six bits are always 0."
-
-[[allow]]
-what = "constant_output"
-names = ["ref_req_data[32]", "ref_req_data[33]", "ref_req_data[34]", "ref_req_data[39]", "ref_req_data[40]", "ref_req_data[41]", "ref_req_data[49]", "ref_req_data[50]", "ref_req_data[51]", "ref_req_data[52]", "ref_req_data[53]", "ref_req_data[54]", "ref_req_data[55]", "ref_req_data[56]", "ref_req_data[57]", "ref_req_data[58]", "ref_req_data[59]", "ref_req_data[60]", "ref_req_data[61]", "ref_req_data[62]", "ref_req_data[63]"]
-reason = "The window request's width and height (W + 24 and H + 24) are multiples of 8, so their low three bits are 0, and bits 63 to 49 are zero by the interface."
 
 [[allow]]
 what = "unread_input"
