@@ -38,7 +38,7 @@ from ``slvt_share``. SRAM paths rest on typical-only views (estimates).
 
 =====  ==========  ==========  ==========  ==========  ===========  ========  ========  ======  ======  ========  ======
 Round  Setup WNS   Setup TNS   Hold WNS    Hold TNS    Shift mode   Resized   Swapped   Added   Moved   Touched   SLVT
-       SS (ps)     SS (ps)     FF (ps)     FF (ps)     setup/hold                                                share
+       SS (ps)     SS (ps)     FF (ps)     FF (ps)     setup/hold                                                 share
 =====  ==========  ==========  ==========  ==========  ===========  ========  ========  ======  ======  ========  ======
 start  -21.8       -3,595.9    +1.2        0.0         --           --        --        --      --      --        5.86%
 1      -5.0        -5.0        +1.2        0.0         +867.8/+3.3  0         1,660     0       0       1.17%     7.03%
