@@ -30,6 +30,9 @@ H    6e62bed  sign-off    +20.1     0.0       +1.0   --        0       142,478  
 H    6c9a500  clock fix   -6.5      -7.6      -1.4   --        0       142,480  13 registers moved, 2 h 34 min route
 H    6c9a500  close       +15.2     0.0       +1.2   --        0       142,480  67 swaps, 1 LVT leaf buffer
 H    756163e  sign-off    +15.2     0.0       +1.2   --        0       142,480  SIGNOFF PASS, full run
+H    de01ed6  ECO rnd 1   -5.0      -5.0      +1.2   --        --      142,480  888.9 ps; 1,660 swaps, wires kept
+H    de01ed6  ECO rnd 2   -2.9      -11.6     -5.0   --        0       142,574  888.9 ps; routed in 3 h 1 min
+H    de01ed6  ECO rnd 3   +5.1      0.0       -5.0   --        --      142,574  888.9 ps; 42 swaps, hold swaps undone
 ===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
 
 Run F's clock tree stage repaired setup from -174.7 ps (clock gate
