@@ -186,8 +186,9 @@ no bump covers. The present mesh, which the specification's section on
 the power grid derives, passes sign-off's drop check on run H. The
 power assumes
 2.5 mW for each active 256 x 128 SRAM and 1.5 mW for each other active
-SRAM, since the SRAMs have no power model. The drop and the supply
-current of the ECO database are to be measured on that database.
+SRAM, since the SRAMs have no power model. The ECO database draws
+167.6 mW on the same workload at 888.9 ps, about 239 mA a rail, and its
+worst drop is 1.84% (12.9 mV) (ECO, estimates).
 
 Scan
 ----
