@@ -117,9 +117,26 @@ ran in full on round 3's database (configuration of commit de01ed6)::
            to u_interp.window[46]/SI; 7 of 42526 endpoints miss, by 0.01485 ns in all
            fail hold/shift/FF: the same
    PASS  drc          3 of 3 items passed
+   FAIL  clocks       14 of 16 items passed
+           fail port_skew/func/SS/clk: 0.044528 ns (at most 0.044445),
+           u_interp.g_horizontal[2].u_filter.carry_q[9]/CLK at 0.4373, mean 0.3928;
+           1 of 853 port registers over
+           fail port_skew/func/FF/clk: 0.044594 ns (at most 0.044445)
+   PASS  sdc          23 of 23 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF FAIL bannu_gpm_eco (not signed off): 24 passed; failed: structure,
+   power, ir, slack, clocks, record
 
-The run's remaining checks (clocks, routing, sdc, ir, goals and the
-others) had not reported when this record was written.
+``ir`` failed with ``power``, whose figure it takes, and ``record`` because
+``runs/signoff.csv`` had no row for the configuration yet. The goals
+read ``period_ns`` 0.8889 and ``eco_disturbed_pct`` 1.78% (94 added, 2,412
+resized with flavour swaps counted, 34 moved). The worst register clock
+pin reads 42.7 ps at TT. The ``clk`` port skew limit is 5% of the
+period, 44.4 ps at 888.9 ps; the base reads 44.4 ps against its 46.3 ps,
+and the ECO keeps the base's clock tree, so one port register's arrival
+now misses by 0.1 ps. A tighter port-register skew in the base's tree is
+the fix.
 
 Setup meets 888.9 ps with +5.1 ps at SS in ``func`` mode; the sign-off
 timer and the rounds' own reports agree to 0.1 ps. Two of the failures
@@ -133,10 +150,11 @@ build/signoff/bannu_gpm_eco_fix`` then gave::
 
    PASS  structure    7 of 7 items passed
    PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
 
-with ``ir`` still running when this record was written.
-
-The hold miss stands in ``signoff/pending``.
+Power reads 167.6 mW on the workload at 888.9 ps and the worst drop
+1.84% (12.9 mV), both estimates. The hold miss and the port skew stand
+in ``signoff/pending``.
 
 
 Trial of round 2 on run H's closed database

@@ -33,7 +33,12 @@ H    756163e  sign-off    +15.2     0.0       +1.2   --        0       142,480  
 H    de01ed6  ECO rnd 1   -5.0      -5.0      +1.2   --        --      142,480  888.9 ps; 1,660 swaps, wires kept
 H    de01ed6  ECO rnd 2   -2.9      -11.6     -5.0   --        0       142,574  888.9 ps; routed in 3 h 1 min
 H    de01ed6  ECO rnd 3   +5.1      0.0       -5.0   --        --      142,574  888.9 ps; 42 swaps, hold swaps undone
+H    de01ed6  ECO s-off   +5.1      0.0       -5.0   --        0       142,574  888.9 ps; hold, clk port skew miss
 ===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
+
+The ECO rows are timed at 888.9 ps on each round's own extraction, and
+the sign-off row by ``signoff run signoff/bannu_gpm_eco.toml``
+(``runs/eco.rst``).
 
 Run F's clock tree stage repaired setup from -174.7 ps (clock gate
 enables, whose gates are clocked early) to -4.6 ps, then hold. At global
