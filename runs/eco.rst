@@ -153,7 +153,13 @@ build/signoff/bannu_gpm_eco_fix`` then gave::
    PASS  ir           2 of 2 items passed
 
 Power reads 167.6 mW on the workload at 888.9 ps and the worst drop
-1.84% (12.9 mV), both estimates. The hold miss and the port skew stand
+1.84% (12.9 mV), both estimates. A second full run, ``signoff run
+signoff/bannu_gpm_eco.toml --record -j 12``, with the configuration
+fixed, recorded its figures in ``runs/signoff.csv`` and gave::
+
+   SIGNOFF OPEN bannu_gpm_eco (not signed off): 27 passed; open: slack, clocks
+
+with the same hold and port skew figures as the first run. The hold miss and the port skew stand
 in ``signoff/pending``.
 
 
