@@ -10,6 +10,79 @@ proc ::design_is_routed {args} {
 }
 est::set_parasitics_src placement
 
+# Move the listed port registers beside their leaf buffer
+# A scan chain's last register sits at the far end of a long leaf wire and is clocked past the port registers' skew limit at the ECO period. The clock tree keeps its cells, places and sinks; the register alone moves, legalised with every other cell locked, and its nets are routed again.
+set relocated [dict create]
+# The tail of scan chain 3 read 44.5 ps after the mean at SS and 44.6 ps at FF against 44.4 ps, 0.66 ps of it on the leaf wire.
+set leaf_moves {
+  {u_interp.g_horizontal\[2\].u_filter.carry_q\[9\]$_DFF_P_}
+}
+foreach name $leaf_moves {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no register $name to move"
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    error "eco: register $name has no clock net"
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "eco: no driver on the clock net of $name"
+  }
+  set leaf_buffer [$driver getInst]
+  $inst setOrient [$leaf_buffer getOrient]
+  $inst setLocation {*}[$leaf_buffer getLocation]
+  dict set relocated $name [list $inst $leaf_buffer]
+}
+if {[dict size $relocated]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $relocated [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  dict for {name move} $relocated {
+    lassign $move inst leaf_buffer
+    lassign [dict get $start_cells $name] master x y
+    lassign [$inst getLocation] new_x new_y
+    lassign [$leaf_buffer getLocation] buffer_x buffer_y
+    if {abs($new_x - $buffer_x) + abs($new_y - $buffer_y) >= abs($x - $buffer_x) + abs($y - $buffer_y)} {
+      error "eco: legalisation put $name no nearer to [$leaf_buffer getName]"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts [format "eco: moved %s from (%.3f, %.3f) to (%.3f, %.3f) um beside %s" $name \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}] [$leaf_buffer getName]]
+  }
+}
+
+# Keep the hold cells out of the repair
+# The resizer counts BUFx4 and the hold buffer HB4xp67 as one footprint, and a first run turned 14 of the base's hold cells into BUFx4 SLVT, which lost their hold margin once routed. They are held for the repair and freed after it.
+set hold_masters {}
+foreach cell $::env(HOLD_CELLS) {
+  lappend hold_masters [flavourless $cell]
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $hold_masters [flavourless [[$inst getMaster] getName]]] < 0} continue
+  if {[$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+puts "eco: [llength $held] hold cells held for the repair"
+
 # Repair setup by sizing and buffering
 # Round 1 swapped every cell that a swap could speed. The paths left run through SLVT cells over long wires into clock gate enables, and the flow bars the clock gates themselves, so the repair sizes their drivers and buffers their wires. Gate cloning, pin swaps and buffer removal change more than a timing ECO may, and are left out. The margin covers the routing of the edited nets.
 repair_timing -setup -setup_margin $::env(ECO_ROUTE_SETUP_MARGIN_PS) -repair_tns $::env(ECO_REPAIR_TNS) \
@@ -27,6 +100,12 @@ if {[sta::worst_slack_cmd min] < [sta::time_ui_sta $::env(ECO_HOLD_MARGIN_PS)]} 
     set_dont_use [get_lib_cells */$cell]
   }
   report_slack "after hold repair"
+}
+foreach inst $held {
+  if {[dict get $start_cells [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    error "eco: hold cell [$inst getName] changed in the repair"
+  }
+  $inst setDoNotTouch 0
 }
 rename ::design_is_routed {}
 rename ::eco_design_is_routed ::design_is_routed
