@@ -14,7 +14,7 @@ base = "build/bannu_gpm/final"
 eco = "build/bannu_gpm_eco"
 round = "round3"
 
-# The synthesized netlist stays the frozen base's, since a round only resizes, swaps flavour and adds buffers.
+# The synthesized netlist stays the frozen base's, since a round only resizes, swaps flavour, adds buffers and moves cells.
 [files]
 synth = "build/bannu_gpm/synth/bannu_gpm.v"
 odb = "$eco/$round/bannu_gpm.odb"
@@ -23,7 +23,7 @@ gds = "$eco/$round/bannu_gpm.gds"
 [frozen]
 start = "$base/bannu_gpm.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "After netlist freeze the RTL, outline, SRAM placement, pins and clock tree stay as signed off at 1.08 GHz, so that chip integration keeps one floorplan and one clock plan. A round may only resize cells, swap their flavour and add buffers. Placement and wires are left out, because resized and added cells are legalised and their nets rerouted."
+reason = "After netlist freeze the RTL, outline, SRAM placement, pins and clock tree stay as signed off at 1.08 GHz, so that chip integration keeps one floorplan and one clock plan. A round may only resize cells, swap their flavour, add buffers and move a register beside its leaf clock buffer. Placement and wires are left out, because resized, added and moved cells are legalised and their nets rerouted."
 
 # The power workload runs the core clock at the ECO period; the bench takes the first period_ns that it is given.
 [power]
