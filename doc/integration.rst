@@ -5,13 +5,13 @@ BANNU-GPM integration notes
 inter-prediction pipes of the video decoder instantiate the same
 database. It is delivered twice: the base database, to be signed off at
 1.08 GHz (``clk`` at 925.9 ps), and the ECO database, to be signed off at
-1.125 GHz (888.9 ps). Neither is signed off yet: the base passes the
-sign-off command but misses the clock insertion, skew and balance
-limits, and the ECO database meets setup at 888.9 ps but misses hold by
-5.0 ps on seven paths (the README gives what is open). The ECO changes
-only cell sizes, flavours and buffers, so the outline, pins, SRAM
-places, clock trees and supply pins of the two are the same, and you
-can place either one in the same spot.
+1.125 GHz (888.9 ps). Both pass the sign-off command (SIGNOFF PASS), but
+both miss the specification's clock insertion, skew and balance limits
+in the project's own clock check, so neither is released (the README
+gives what is open). The ECO changes cell sizes, flavours and buffers
+and moves one scan register beside its leaf clock buffer, so the
+outline, pins, SRAM places, clock trees and supply pins of the two are
+the same, and you can place either one in the same spot.
 These notes give what you need to place, feed, clock and test the block.
 The ports and their protocols are in the interface document, and the
 function in the specification.
@@ -117,16 +117,18 @@ FF         335.5 ps         288.1 ps       261.1 ps            run H
 
 These are arrivals at every register and SRAM clock pin from the clock
 pin, read by the own clock check on the extracted database without
-derates. The ECO database reads the same ``clk`` means and ``axi_clk``
-means within 0.6 ps (386.7, 305.2 and 260.6 ps), with ``clk`` reaching
-449.3 ps at SS, a skew of 81.2 ps and a balance of 27.5 ps at FF (ECO). The block misses the specification's limits here: ``clk``
+derates. The ECO database reads ``clk`` reaching 448.6 ps at SS, a
+``clk`` skew of 80.6 ps and a balance of 27.7 ps at FF, and
+``axi_clk`` reaching 426.0 ps (ECO). The block misses the specification's limits here: ``clk``
 reaches 448.4 ps at SS against 350 ps, its skew is 82.0 ps against
 80 ps, and ``axi_clk``'s mean arrives 27.0 ps ahead of ``clk``'s at FF
 against 20 ps. Three tree structures have been tried (the clock tree
 record). Balance your tree to the means above, at each corner. The port
 registers themselves stay within the sign-off port skew limits: 44.4 ps
 about their mean on ``clk`` (limit 46.3 ps) and 44.7 ps on ``axi_clk``
-(limit 92.6 ps) at SS. The ECO keeps the clock trees' cells and places.
+(limit 92.6 ps) at SS; the ECO database reads 44.1 ps on ``clk`` at SS
+and 44.2 ps at FF against its 44.4 ps. The ECO keeps the clock trees'
+cells and places.
 
 Scan shift runs both clocks at 100 MHz on one waveform from the tester.
 
@@ -265,12 +267,10 @@ written:
 * The base passes the sign-off command (run H, SIGNOFF PASS), but the
   own clock check misses the insertion delay, skew and ``axi_clk``
   balance given under `Clocks`_, so the block is not signed off.
-* The ECO database meets setup at 888.9 ps (+5.1 ps at SS) and misses
-  hold by 5.0 ps at FF on seven paths into ``u_interp.window`` and the
-  template slots, in both modes: its second round turned 14 of the
-  base's hold cells into plain buffers. Its views were written by
-  ``make views-eco`` (every view, about 10 min); the timing models carry
-  that miss.
+* The ECO database meets 888.9 ps with setup +5.1 ps at SS and hold
+  +0.085 ps at FF (SIGNOFF PASS, ``runs/eco.rst``). Its views were
+  written again by ``make views-eco`` from that database (every view,
+  about 10 min).
 * The base views were written by ``make views-base`` from run H's
   final database (every view, 8 min at 4 threads). The first entry of
   ``pred_data[0]``'s rising clock-to-output table reads 540.6, 422.0 and

@@ -3,7 +3,8 @@ Timing ECO
 
 The ECO takes the base, once signed off, from 925.9 ps to 888.9 ps on
 ``clk`` (1.125 GHz) in rounds on the routed database. Each round only resizes
-cells, swaps their flavour and adds buffers, and its disturbance is
+cells, swaps their flavour and adds buffers; round 2 also moves one
+register beside its leaf clock buffer. Each round's disturbance is
 counted against its start by the own check ``eco_disturbance``. You build
 the rounds with ``make eco`` and check them with ``make eco-checks``. The
 sign-off configuration is ``signoff/bannu_gpm_eco.toml``.
@@ -19,15 +20,139 @@ Round  Script                 Edit
 =====  =====================  ===============================================
 1      ``eco/round1.tcl``     flavour swaps only, to a 5 ps margin; keeps
                               every wire
-2      ``eco/round2.tcl``     sizing and buffering to a 10 ps margin on
-                              estimates, then hold repair; legalised and
-                              routed
+2      ``eco/round2.tcl``     one register moved beside its leaf clock
+                              buffer; sizing and buffering to a 10 ps
+                              margin on estimates with the hold cells held,
+                              then hold repair; legalised and routed
 3      ``eco/round3.tcl``     flavour swaps only on round 2's routed wires,
-                              to a 5 ps margin
+                              to a 5 ps margin; then hold swaps, with the
+                              setup they cost won back by swaps
 =====  =====================  ===============================================
 
 Rounds on run H's final base
 ----------------------------
+
+``make eco`` ran the rounds again on run H's signed-off final database
+with the scripts of commit a92387f; round 1 is the first run's (its
+scripts did not change, so make kept it). Each row is the round's own
+timing at 888.9 ps on its own extraction (``eco/report.tcl``, both
+corners loaded, ``build/bannu_gpm_eco/ROUND/timing.txt``); the counts
+come from the own check ``eco_disturbance`` and the SLVT share from
+``slvt_share``. SRAM paths rest on typical-only views (estimates).
+
+=====  ==========  ==========  ==========  ==========  ===========  ========  ========  ======  ======  ========  ======
+Round  Setup WNS   Setup TNS   Hold WNS    Hold TNS    Shift mode   Resized   Swapped   Added   Moved   Touched   SLVT
+       SS (ps)     SS (ps)     FF (ps)     FF (ps)     setup/hold                                                 share
+=====  ==========  ==========  ==========  ==========  ===========  ========  ========  ======  ======  ========  ======
+start  -21.8       -3,595.9    +1.2        0.0         --           --        --        --      --      --        5.86%
+1      -5.0        -5.0        +1.2        0.0         +867.8/+3.3  0         1,660     0       0       1.17%     7.03%
+2      -3.3        -11.1       -1.8        -1.8        +867.8/+3.3  114       612       93      34      0.58%     7.43%
+3      +5.1        0.0         +0.1        0.0         +867.8/+3.3  0         76        0       0       0.05%     7.48%
+=====  ==========  ==========  ==========  ==========  ===========  ========  ========  ======  ======  ========  ======
+
+The start row is round 1's first timing of the base's final database at
+888.9 ps. Round 3's database is the ECO database; its sign-off is in
+`ECO sign-off`_. The first run, whose round 2 turned hold cells into
+plain buffers, is under `First run on run H's final base`_.
+
+Round 1 is described with the first run: 1,660 flavour swaps in four
+passes, -21.8 to -5.0 ps.
+
+Round 2 holds the base's 7,086 hold cells (``HB1xp67`` to ``HB4xp67``)
+out of its repair with the dont-touch flag, frees them after it, and
+stops if any of them changed. Before the repair it moves one register,
+the tail of scan chain 3 (``u_interp.g_horizontal[2].u_filter.carry_q[9]``),
+from (182.790, 19.980) to (189.270, 24.030) um, beside its leaf clock
+buffer ``clkbuf_3_5__f_u_interp.g_horizontal[0].u_filter.clk_tap3``;
+every other cell is locked while it is legalised, and its nets are
+routed again. That register is a port register only through
+``scan_out[3]``. The first run's sign-off read it 44.5 ps (SS) and
+44.6 ps (FF) after the port registers' mean, against 44.4 ps; a scratch
+timing of the first run's database put 0.66 ps of its arrival at FF on
+the leaf wire from the buffer, against 0.13 ps for the register beside
+the buffer. The clock tree keeps its cells, places and sinks.
+
+The edit then sized 114 cells, swapped 612 and added 93 buffers; 33
+resized cells moved in legalisation and 1,879 nets were routed. Its
+estimate read -17.2 ps, as in the first run (the Steiner estimates'
+pessimism, below). The route took 2 h 43 min at 14 threads: 5,564
+violations after the incremental pass, then 1,132, 83, 15, 5, 3, 3 and 0
+in iterations 3 to 9. Routed and extracted, round 2 reads -3.3 ps of
+setup and -1.8 ps of hold on one path, against -2.9 ps and -5.0 ps on
+seven paths in the first run.
+
+Round 3 swapped 48 cells for setup in five passes (-3.3, -2.3, 0.0,
++4.1, +4.6, +5.1 ps). The one hold path left runs from
+``u_interp.h_coef_horizontal[17]`` (SDFHx1 SLVT) through the round 2
+buffer ``rebuffer38421`` into ``u_interp.window[46]/SI``, whose clock
+comes 56 ps later. Swapping the launching register to LVT takes hold to
++0.1 ps but setup to -1.3 ps, since the register also starts the
+coefficient broadcast paths. Round 3 now holds such a swap and runs
+setup swap passes elsewhere: one pass swapped 27 cells and took setup
+back to +5.1 ps with hold at +0.1 ps. A hold pass is undone, with its
+setup swaps, if setup then stays under 1 ps or hold gains nothing; 1 ps
+is kept because the flow's timer and sign-off's agreed within 0.1 ps on
+the first run's round 3 database. In all, round 3 swapped 76 cells
+(0.05%).
+
+ECO sign-off
+------------
+
+``signoff run signoff/bannu_gpm_eco.toml --record -j 11 --out
+build/signoff/bannu_gpm_eco_final`` ran in full on round 3's database
+(scripts and configuration of commit a92387f)::
+
+   PASS  lock         1 of 1 items passed
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        16 of 16 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  coverage     9 of 9 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  macros       15 of 15 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          23 of 23 items passed
+   PASS  routing      6 of 6 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bannu_gpm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup reads +5.1 ps at SS and hold +0.1 ps (0.085 ps, from
+``u_search.u_template.g_slot[2].slot[47]`` into a scan input of the template
+slots) at FF in both modes. The
+``clk`` port skew reads 44.1 ps at SS and 44.2 ps at FF against 44.4 ps (5% of 888.9 ps); the
+moved register is still the worst, 0.4 ps earlier than in the first
+run. The ECO disturbance goal reads 1.81%. ``frozen`` passes 6 of 6 with the
+moved register: the clock tree kept its cells, places and sinks. Power
+reads 167.6 mW on the workload at 888.9 ps and the worst drop 1.84% (12.9 mV), both
+estimates. An earlier full run on the same database (``--out
+build/signoff/bannu_gpm_eco_s11``) found slack and clocks passing but
+failed them on the pending rows that no longer matched a miss; the rows
+were removed and the run above replaced it.
+
+First run on run H's final base
+-------------------------------
 
 ``make eco`` ran the three rounds on run H's signed-off final database
 with the scripts of commit de01ed6. Each row is the
@@ -47,8 +172,8 @@ start  -21.8       -3,595.9    +1.2        0.0         --           --        --
 =====  ==========  ==========  ==========  ==========  ===========  ========  ========  ======  ======  ========  ======
 
 The start row is round 1's first timing of the base's final database at
-888.9 ps. Round 3's database is the ECO database; its sign-off is in
-`ECO sign-off`_.
+888.9 ps. Round 3's database was signed off (`Sign-off of the first
+run`_); the rounds above replace it.
 
 Round 1 swapped 1,660 cells in four passes (-21.8, -12.4, -8.0, -5.0,
 -5.0 ps). Its first attempt stopped on its own check: the resizer counts
@@ -91,12 +216,12 @@ from -5.0 to -2.8 ps but setup from +5.1 to -1.3 ps, so the pass was
 undone. A scratch session on round 3's database then swapped the seven
 launching registers' SLVT clock buffers to LVT: hold -5.0 to -2.8 ps
 (TNS -14.8 to -6.1 ps), setup +5.1 to -0.2 ps. Flavour swaps alone
-therefore do not close hold here. The fix is in round 2: keep the hold
-cells out of its repair, or set them back as round 1 does, and route
-round 2 again (about three hours alone), then round 3.
+therefore did not close hold here. The fix went into round 2, which now
+keeps the hold cells out of its repair, and into round 3, which now wins
+back the setup that a hold swap costs (`Rounds on run H's final base`_).
 
-ECO sign-off
-------------
+Sign-off of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/bannu_gpm_eco.toml --out build/signoff/bannu_gpm_eco -j 10``
 ran in full on round 3's database (configuration of commit de01ed6)::
