@@ -125,8 +125,8 @@ reaches 448.4 ps at SS against 350 ps, its skew is 82.0 ps against
 against 20 ps. Three tree structures have been tried (the clock tree
 record). Balance your tree to the means above, at each corner. The port
 registers themselves stay within the sign-off port skew limits: 44.4 ps
-about their mean on ``clk`` (limit 46.3 ps) and 44.7 ps on ``axi_clk``
-(limit 92.6 ps) at SS; the ECO database reads 44.1 ps on ``clk`` at SS
+at SS and 44.5 ps at FF about their mean on ``clk`` (limit 46.3 ps) and
+39.8 ps on ``axi_clk`` (limit 92.6 ps) at SS; the ECO database reads 44.1 ps on ``clk`` at SS
 and 44.2 ps at FF against its 44.4 ps. The ECO keeps the clock trees'
 cells and places.
 
