@@ -17,6 +17,8 @@ ECO_SETUP_MARGIN_PS := 5
 # A round that routes aims higher, for the difference between its estimates and the extraction.
 ECO_ROUTE_SETUP_MARGIN_PS := 10
 ECO_HOLD_MARGIN_PS  := 0
+# Round 2 moves a clk port register clocked this far after the port registers' mean, in the flow's derated reading, beside its leaf buffer.
+ECO_PORT_SKEW_MOVE_PS := 40
 ECO_REPAIR_TNS      := 100
 ECO_SWAP_PASSES     := 8
 ECO_ROUTE_END_ITER  ?= 64
@@ -24,7 +26,7 @@ ECO_ROUTE_END_ITER  ?= 64
 ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -threads $(ECO_THREADS) -no_init -exit
 ECO_ROUTE_OPENROAD := THREADS=$(ECO_ROUTE_THREADS) openroad -threads $(ECO_ROUTE_THREADS) -no_init -exit
 ECO_SECTIONS := Kit views|Liberty by corner and flavour|Floorplan|Placement|Clock tree|Routing|Finish
-export ECO_SETUP_MARGIN_PS ECO_ROUTE_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REPAIR_TNS ECO_SWAP_PASSES ECO_ROUTE_END_ITER
+export ECO_SETUP_MARGIN_PS ECO_ROUTE_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_PORT_SKEW_MOVE_PS ECO_REPAIR_TNS ECO_SWAP_PASSES ECO_ROUTE_END_ITER
 
 # Time each step into its log
 eco_run = mkdir -p $(ECO_BUILD)/logs && start=$$(date +%s) && $(2) 2>&1 | tee $(ECO_BUILD)/logs/$(1).log && \
@@ -34,7 +36,7 @@ eco_run = mkdir -p $(ECO_BUILD)/logs && start=$$(date +%s) && $(2) 2>&1 | tee $(
 # Each step is keyed on the content of its scripts and settings, as the main flow's stages are.
 define eco_round
 $(ECO_BUILD)/keys/$(1)_edit: FORCE
-	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/$(1).tcl eco/swaps.tcl eco/start.tcl eco/legalise.tcl eco/func.sdc constraints/func.sdc flow/load.tcl eco/eco.mk
+	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/$(1).tcl eco/swaps.tcl eco/start.tcl eco/legalise.tcl eco/port_registers.tcl eco/func.sdc constraints/func.sdc flow/load.tcl eco/eco.mk
 $(ECO_BUILD)/keys/$(1)_route: FORCE
 	@python3 scripts/stage_key.py $$@ "$(ECO_SECTIONS)" eco/route.tcl eco/finish.tcl flow/droute_steps.tcl flow/load.tcl eco/eco.mk
 $(ECO_BUILD)/keys/$(1)_report: FORCE

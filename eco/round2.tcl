@@ -2,6 +2,25 @@
 
 source eco/start.tcl
 
+# Find the port registers clocked late
+# A scan chain's last register can sit at the far end of a long leaf wire and be clocked past the port registers' skew limit at the ECO period: run H's tail of scan chain 3 read 44.5 ps after the mean at SS and 44.6 ps at FF against 44.4 ps, 0.66 ps of it on the leaf wire. The flow's reading, taken here on the start's extracted wires, carries the late derate and runs above sign-off's (run H: 55.3 ps for that register), so a register moves from ECO_PORT_SKEW_MOVE_PS after the mean, a tenth under the limit.
+source eco/port_registers.tcl
+set arrivals [port_register_arrivals [port_registers $block {clk axi_clk scan_en}] clk]
+set total 0.0
+foreach entry $arrivals {
+  set total [expr {$total + [lindex $entry 1]}]
+}
+set mean [expr {$total / [llength $arrivals]}]
+set leaf_moves {}
+foreach entry [lsort -real -decreasing -index 1 $arrivals] {
+  lassign $entry name arrival
+  if {$arrival - $mean <= $::env(ECO_PORT_SKEW_MOVE_PS)} break
+  lappend leaf_moves $name
+  puts [format "eco: port register %s clocked %.1f ps after the mean" $name [expr {$arrival - $mean}]]
+}
+puts [format "eco: %d clk port registers, mean arrival %.1f ps, %d over %.1f ps after it" \
+  [llength $arrivals] $mean [llength $leaf_moves] $::env(ECO_PORT_SKEW_MOVE_PS)]
+
 # Estimate the edited nets from placement
 # As in round 1: edited nets get Steiner estimates and every other net keeps its extracted parasitics.
 rename ::design_is_routed ::eco_design_is_routed
@@ -10,13 +29,9 @@ proc ::design_is_routed {args} {
 }
 est::set_parasitics_src placement
 
-# Move the listed port registers beside their leaf buffer
-# A scan chain's last register sits at the far end of a long leaf wire and is clocked past the port registers' skew limit at the ECO period. The clock tree keeps its cells, places and sinks; the register alone moves, legalised with every other cell locked, and its nets are routed again.
+# Move those registers beside their leaf buffer
+# The clock tree keeps its cells, places and sinks; each register alone moves, legalised with every other cell locked, and its nets are routed again. One that legalisation puts no nearer its buffer goes back.
 set relocated [dict create]
-# The tail of scan chain 3 read 44.5 ps after the mean at SS and 44.6 ps at FF against 44.4 ps, 0.66 ps of it on the leaf wire.
-set leaf_moves {
-  {u_interp.g_horizontal\[2\].u_filter.carry_q\[9\]$_DFF_P_}
-}
 foreach name $leaf_moves {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -53,7 +68,10 @@ if {[dict size $relocated]} {
     lassign [$inst getLocation] new_x new_y
     lassign [$leaf_buffer getLocation] buffer_x buffer_y
     if {abs($new_x - $buffer_x) + abs($new_y - $buffer_y) >= abs($x - $buffer_x) + abs($y - $buffer_y)} {
-      error "eco: legalisation put $name no nearer to [$leaf_buffer getName]"
+      $inst setLocation $x $y
+      $inst setOrient [lindex [dict get $start_cells $name] 3]
+      puts "eco: legalisation put $name no nearer to [$leaf_buffer getName], left in place"
+      continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
