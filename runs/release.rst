@@ -69,8 +69,15 @@ Stage times of run I, from the stage logs of the release clone.
 ====================  ============  ==============================================
 Stage                 Time          Result
 ====================  ============  ==============================================
-synthesis             143 s         120,017 cells
+synthesis             143 s         120,017 cells (run H: 119,515)
 floorplan, scan       60 s, 11 s
+placement             27 min        setup +0.1 ps, 130,055 cells, 727 SLVT (run H:
+                                    -0.1 ps, 129,809, 567)
+clock trees           24 min        setup -28.8 ps, hold -2.0 ps (run H: -47.6,
+                                    -2.6); mean ``clk`` arrival 385.8 ps at SS
+global route          25 min        no overflow (22.6% usage), setup -1.1 ps,
+                                    hold -2.8 ps, 537 repair cells (run H: -3.0,
+                                    -1.0, 703)
 ====================  ============  ==============================================
 
 The release run has not finished; its sign-off figures are not yet in
