@@ -78,7 +78,12 @@ clock trees           24 min        setup -28.8 ps, hold -2.0 ps (run H: -47.6,
 global route          25 min        no overflow (22.6% usage), setup -1.1 ps,
                                     hold -2.8 ps, 537 repair cells (run H: -3.0,
                                     -1.0, 703)
+detailed route 1      2 h 13 min    iterations 0 and 1 at 14 threads, 9,674
+                                    violations left for part 2 (run H: 9,636)
 ====================  ============  ==============================================
 
-The release run has not finished; its sign-off figures are not yet in
+The release build stood here at its first stop: part 2 of the detailed
+route had begun and was stopped, and runs again from its start when make
+is next started in the clone. The stages after it have not run. The
+release run has not finished; its sign-off figures are not yet in
 this record, and the README's figures remain run H's.
