@@ -450,14 +450,14 @@ starts reading during partition 0's last compare.
 
 Measured search times at ``LANES`` = 32, 2,000 units a shape with both
 templates, covering every column alignment, from the search engine's
-unit bench (``stat_cycles``):
+unit bench (``stat_cycles``, ``make search-lanes``):
 
 =============  =============  ===========
 Shape          Mean (cycles)  Worst
 =============  =============  ===========
 8 x 8          168            175
 16 x 16        235            243
-64 x 64        663            692
+64 x 64        668            694
 =============  =============  ===========
 
 The workload run (48 consecutive 16 x 16 units) gives a longest interval

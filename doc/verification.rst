@@ -239,9 +239,8 @@ number of units a shape.
 At 32 lanes the worst 16 x 16 search equals the bound, so any added
 search cycle fails the run. The run record of run J gives the figures at
 every lane count, 40 and 48 from the RTL before commit f4971ff, whose
-check allowed them. The bench's 64 x 64 figures at 32 lanes (668.1 and
-694 cycles) differ from the specification's 663 and 692, and the
-difference was not traced.
+check allowed them. The specification's search cycle table is this
+bench's 32-lane run.
 
 ``make ci`` runs ``power-up`` and ``search-lanes`` as two of its steps.
 Together they take about two minutes.
