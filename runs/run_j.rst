@@ -129,7 +129,31 @@ detailed route 1      2 h 53 min    iteration 0: 48,959 violations (75.7 min),
                                     9,636, 2 h 21 min)
 ====================  ============  ==============================================
 
-The build stood here at this stop, with ``droute_first.odb`` written. The
-second part of the detailed route, the repair and clock fix edits with
-their one routing session, the closing swaps, the finish, the ECO rounds
-and the sign-off runs have not run.
+Detailed route, part 2
+----------------------
+
+``make clock-fix`` went on from ``droute_first.odb`` (14 threads) on the
+stepped schedule:
+
+==========================  ==========  =========
+Pass                        Violations  Time
+==========================  ==========  =========
+Incremental (whole-die      15,583      51.1 min
+check)
+Iteration 3                 1,366       69.0 min
+Iteration 4                 444         30.2 min
+Iteration 5                 138         25.4 min
+Iteration 6                 91          19.3 min
+==========================  ==========  =========
+
+Run H's figures at the same passes were 14,304, 737, 163, 54 and 9.
+Iteration 7 then ran on one thread for most of its time: the router sat
+at 20% of its clips for 67 min and at 50% for longer, with the load at
+one core and a stack in ``FlexDRWorker::route_queue_main`` (maze
+routing of one clip), while every other thread waited for it. Which
+clip it was and why it routes so slowly was not read.
+
+The build stood here at this stop, with iteration 7 running and
+``droute_first.odb`` the last database written. The repair and clock
+fix edits with their one routing session, the closing swaps, the
+finish, the ECO rounds and the sign-off runs have not run.
