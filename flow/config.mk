@@ -107,6 +107,12 @@ DROUTE_FIRST_END_ITER := 1
 # The router alone takes 14 of the 15 cores: memory rises about 0.3 GB a thread over its 40 GB or more.
 ROUTE_THREADS  := 14
 
+# Routing session time
+# A routing stage from saved wires starts no new pass after this many minutes (0: no limit). It then saves
+# its wires and the next pass's number and fails; run again, it goes on from there. Set it on the command
+# line for a session that must end between runs. It keys no stage, since it moves only where a stage pauses.
+ROUTE_STOP_MIN ?= 0
+
 # Post-route repair
 # The margins cover the difference between the flow's extraction and sign-off's, and the hold margin the few picoseconds that a parent's flat timing reads worse.
 POST_ROUTE_SETUP_MARGIN_PS := 5

@@ -34,22 +34,74 @@ set drt_schedule {
   {7 -5 64 64 16 100 0.999 0} {7 -6 64 64 16 100 0.999 0}
 }
 
+# Pick the database to route from: a saved pause of this stage, or the stage's input
+# A pause is used only if it was saved from the same input database under the same stage key; any other is deleted.
+proc route_resume_input {input output key_file} {
+  global route_resume_iter
+  set base [file rootname $output]
+  set stamp "[lindex [exec md5sum $input] 0] [string trim [read [set f [open $key_file]]]][close $f]"
+  set route_resume_iter 3
+  if {[file exists ${base}_resume.odb] && [file exists ${base}_resume.txt]} {
+    set f [open ${base}_resume.txt]
+    lassign [split [string trim [read $f]] "\n"] saved_stamp saved_iter
+    close $f
+    if {$saved_stamp eq $stamp && [string is integer -strict $saved_iter]} {
+      set route_resume_iter $saved_iter
+      puts "droute: going on from ${base}_resume.odb at iteration $saved_iter"
+      return [list ${base}_resume.odb $stamp]
+    }
+    puts "droute: ${base}_resume.odb was saved from another input or key, deleted"
+  }
+  file delete -force ${base}_resume.odb ${base}_resume.txt
+  return [list $input $stamp]
+}
+
+# Save a pause, or the routed result and no pause
+proc route_save {output stamp stopped} {
+  global route_next_iter
+  set base [file rootname $output]
+  if {$stopped} {
+    write_db ${base}_resume.odb
+    set f [open ${base}_resume.txt w]
+    puts $f $stamp
+    puts $f $route_next_iter
+    close $f
+    error "droute: paused at the session time limit with [drt::detailed_route_num_drvs] violations before iteration $route_next_iter; saved ${base}_resume.odb, run the stage again to go on"
+  }
+  write_db $output
+  file delete -force ${base}_resume.odb ${base}_resume.txt
+  puts "droute: wrote $output"
+}
+
 # Route from the saved wires
-proc route_from_wires {drc_report end_iter} {
-  global drt_shape_cost drt_marker_cost drt_schedule
+# Returns 1 if the session time limit (ROUTE_STOP_MIN) ended it before the schedule did. The schedule then goes on at route_next_iter.
+proc route_from_wires {drc_report end_iter {first_iter 3}} {
+  global drt_shape_cost drt_marker_cost drt_schedule route_next_iter
   set start [clock seconds]
+  set stop_min $::env(ROUTE_STOP_MIN)
   detailed_route -single_step_dr -output_drc $drc_report -verbose 1
   drt::step_dr 7 0 3 $drt_shape_cost 0 $drt_shape_cost 0.950 3 1
   puts "droute: incremental pass, [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
   set iter 3
+  set stopped 0
   foreach step $drt_schedule {
+    if {$iter < $first_iter} {
+      incr iter
+      continue
+    }
     if {$iter > $end_iter || [drt::detailed_route_num_drvs] == 0} break
+    if {$stop_min > 0 && [clock seconds] - $start >= $stop_min * 60} {
+      set stopped 1
+      break
+    }
     lassign $step size offset maze shape marker fixed decay mode
     drt::step_dr $size $offset $maze [expr {$shape * $drt_shape_cost}] [expr {$marker * $drt_marker_cost}] \
       [expr {$fixed * $drt_shape_cost}] $decay $mode 0
     puts "droute: iteration $iter, [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
     incr iter
   }
+  set route_next_iter $iter
   drt::step_end
   puts "droute: [drt::detailed_route_num_drvs] violations left after [expr {[clock seconds] - $start}] s"
+  return $stopped
 }

@@ -1,6 +1,8 @@
 # BANNU-GPM post-route repair and clock fix routing
 
-set design_input build/bannu_gpm/clock_fix_edit.odb
+source flow/droute_steps.tcl
+set output build/bannu_gpm/repair.odb
+lassign [route_resume_input build/bannu_gpm/clock_fix_edit.odb $output build/bannu_gpm/keys/repair_route] design_input stamp
 source flow/load.tcl
 set_thread_count $::env(ROUTE_THREADS)
 set report_dir build/bannu_gpm/reports
@@ -15,13 +17,13 @@ foreach net [[ord::get_db_block] getNets] {
   incr open_nets
 }
 puts "repair: $open_nets nets to route"
-if {$open_nets > 0} {
-  source flow/droute_steps.tcl
-  route_from_wires $report_dir/repair_drc.rpt $::env(ROUTE_END_ITER)
+# A pause of this stage is routed on whether or not nets are open, since its violations are not saved.
+set stopped 0
+if {$open_nets > 0 || $design_input ne "build/bannu_gpm/clock_fix_edit.odb"} {
+  set stopped [route_from_wires $report_dir/repair_drc.rpt $::env(ROUTE_END_ITER) $route_resume_iter]
 } else {
   puts "repair: no net to route, the routes kept"
 }
 
 # Save
-write_db build/bannu_gpm/repair.odb
-puts "repair: wrote build/bannu_gpm/repair.odb"
+route_save $output $stamp $stopped

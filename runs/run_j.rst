@@ -147,13 +147,50 @@ Iteration 6                 91          19.3 min
 ==========================  ==========  =========
 
 Run H's figures at the same passes were 14,304, 737, 163, 54 and 9.
-Iteration 7 then ran on one thread for most of its time: the router sat
-at 20% of its clips for 67 min and at 50% for longer, with the load at
-one core and a stack in ``FlexDRWorker::route_queue_main`` (maze
-routing of one clip), while every other thread waited for it. Which
-clip it was and why it routes so slowly was not read.
+Iteration 7 took 122.6 min and left 68 violations. For most of it one
+thread ran and the others waited: the stack sat in
+``FlexDRWorker::route_queue_main``, maze routing one clip. Iteration 8 did
+the same. It was still at 20% of its clips on one thread after 30 min when
+the run was stopped at 5 h 30 min, since the session could not hold it.
+The router writes nothing between passes, so part 2 was lost, and
+``droute_first.odb`` is the last database.
 
-The build stood here at this stop, with iteration 7 running and
-``droute_first.odb`` the last database written. The repair and clock
-fix edits with their one routing session, the closing swaps, the
-finish, the ECO rounds and the sign-off runs have not run.
+Cause: the router's own choice of clips. The router's log named iterations
+7 and 8 "guides tiles" iterations. The choice of clips was read from the
+code of the installed OpenROAD (26Q2). The state choice is
+``FlexDRFlow::determineNextFlow``, disassembled. The clip shapes come from
+OpenROAD's public source of ``FlexDR::guideTilesFlow`` and
+``stubbornTilesFlow``, of a version near the installed one.
+
+==================================  ===========================================
+Pass                                Clips
+==================================  ===========================================
+more than 100 violations            the schedule's square clips over the whole
+                                    die, many at a time
+100 or fewer, rip-up of the nets    guide clips: the global-route guides of
+in violation                        every net in a violation, merged where two
+                                    of one direction overlap, for as long as
+                                    the last pass gained or the costs change
+the pass after a guide pass that    clips around each violation, with nine
+gained nothing, costs unchanged     cost variants each
+==================================  ===========================================
+
+A merged guide clip can span a long net's whole guide. The clips of
+iterations 7 and 8 were not measured. Run H's part 2 passed its
+iterations 7 to 9 from 9 violations in 18 min, and its repair route took
+31.8 and 49.6 min for iterations 7 and 8 from 36 violations.
+
+The flow now saves a pause. A stage that routes from saved wires starts
+no new pass after ``ROUTE_STOP_MIN`` minutes. It then writes
+``droute_resume.odb`` (or ``repair_resume.odb``) with the number of the
+next pass, and fails. Run again, it goes on from there with an
+incremental pass, about 50 min, which finds the violations again. A pause
+saved from another input database or stage key is deleted. The save,
+resume and stale-pause paths were run on stub router commands, not on
+the block. At 14 threads the router repeats exactly, so part 2 from
+``droute_first.odb`` gives the figures above to iteration 6 (about
+3 h 15 min).
+
+The build stood here at this stop. The rest of the detailed route, the
+repair and clock fix edits with their one routing session, the closing
+swaps, the finish, the ECO rounds and the sign-off runs have not run.
