@@ -52,7 +52,7 @@ $(KEYS)/route: FORCE
 $(KEYS)/droute_first: FORCE
 	@$(call key,droute_first,$(COMMON)|Placement|Detailed routing|Finish,flow/droute.tcl flow/load.tcl)
 $(KEYS)/droute: FORCE
-	@$(call key,droute,$(COMMON)|Placement|Detailed routing|Finish,flow/droute.tcl flow/droute_steps.tcl flow/load.tcl)
+	@$(call key,droute,$(COMMON)|Placement|Detailed routing|Finish,flow/droute_rest.tcl flow/droute_steps.tcl flow/load.tcl)
 $(KEYS)/repair_extract: FORCE
 	@$(call key,repair_extract,$(COMMON),flow/repair_extract.tcl flow/load.tcl)
 $(KEYS)/repair: FORCE
@@ -109,7 +109,7 @@ droute: $(DROUTE)
 $(DROUTE_FIRST): $(ROUTE) $(KEYS)/droute_first
 	@$(call run,droute_first,DROUTE_PART=first openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute.tcl)
 $(DROUTE): $(DROUTE_FIRST) $(KEYS)/droute
-	@$(call run,droute,DROUTE_PART=rest openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute.tcl)
+	@$(call run,droute,openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute_rest.tcl)
 
 repair: $(REPAIR)
 $(REPAIR_NAMED): $(DROUTE) $(KEYS)/repair_extract
