@@ -191,6 +191,24 @@ the block. At 14 threads the router repeats exactly, so part 2 from
 ``droute_first.odb`` gives the figures above to iteration 6 (about
 3 h 15 min).
 
+Detailed route, part 2, second try
+----------------------------------
+
+The guide clips are kept small. The router reads guides only when it
+loads the design, and from saved wires it routes without following
+them. So the stages that route from saved wires now take out the guides
+of each net that has a guide box longer than one repair clip (7 gcells of
+0.57 um) before the router loads. They put these guides back, in their
+order, before the database is written, because the incremental global
+route of the later stages reads them. A stage fails if the guide count
+after routing differs from the count before.
+
+On ``droute_first.odb`` this takes out 608,312 guides of 32,774 nets and
+keeps 796,632. A load, set-aside and put-back session on that database
+gave the same guides in the same order, nets, layers, boxes and flags
+(1,404,944). When one guide was dropped from the put-back list, the count
+check fired (1,404,943 after, 1,404,944 before).
+
 The build stood here at this stop. The rest of the detailed route, the
 repair and clock fix edits with their one routing session, the closing
 swaps, the finish, the ECO rounds and the sign-off runs have not run.
