@@ -11,12 +11,16 @@
 set drt_shape_cost 8
 set drt_marker_cost 32
 
-# Repair clip, in gcells
-set drt_clip_gcells 7
+# Violations at or below which the router's own flow leaves the schedule's clips
+# At 100 violations or fewer, a pass in rip-up mode 0 or 2 routes the router's guide clips (the merged global-route guides
+# of every net in a violation) while the last pass gained or the costs changed; run J's iteration 7 ran 122.6 min on one
+# such clip. Rip-up mode 1 keeps the schedule's square clips at any count, and only clips that hold a violation are routed.
+set drt_clip_flow_drvs 100
 
 # Stock schedule from iteration 3
 # Columns: clip size, offset, maze iterations, shape cost, marker cost and fixed-shape cost (as multiples), marker decay,
 # rip-up mode (0 nets in violations, 1 every net, 2 nets near violations, 3 incremental, as the router numbers them).
+# At drt_clip_flow_drvs violations or fewer every step rips up every net of its clips.
 # The router's own loop also widens the clip of a repair pass when a pass gains little; the steps keep the stock size.
 set drt_schedule {
   {7  0  8  1  1  2 0.950 0}  {7 -1  8  1  1  2 0.950 0}  {7 -2  8  1  1  2 0.950 0}  {7 -3  8  1  1  2 0.950 0}
@@ -76,76 +80,12 @@ proc route_save {output stamp stopped} {
   puts "droute: wrote $output"
 }
 
-# Set aside the guides of long nets
-# At 100 violations or fewer the router's own flow routes "guides tiles": clips of the merged global-route guides of the
-# nets in violation. Boxes of one direction that touch are merged into their bounding box, so one net with a long guide
-# makes a clip of many such boxes, which runs on one thread (run J, iteration 7: 122.6 min). The router reads guides
-# once, when it loads the design, and routes from saved wires without following them. The guides of each net with a box
-# longer than one repair clip are therefore taken out of the database while the router loads, and put back, unchanged,
-# before the database is written, since the incremental global route of later stages reads them.
-proc guides_set_aside {clip_gcells} {
-  set block [ord::get_db_block]
-  set grid_x [[$block getGCellGrid] getGridX]
-  set limit [expr {$clip_gcells * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
-  set saved {}
-  set kept 0
-  foreach net [$block getNets] {
-    set guides [$net getGuides]
-    set long 0
-    foreach guide $guides {
-      set box [$guide getBox]
-      if {max([$box dx], [$box dy]) > $limit} {
-        set long 1
-        break
-      }
-    }
-    if {!$long} {
-      incr kept [llength $guides]
-      continue
-    }
-    foreach guide $guides {
-      set box [$guide getBox]
-      lappend saved [list $net [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-      odb::dbGuide_destroy $guide
-    }
-  }
-  puts "droute: guides of nets longer than $clip_gcells gcells set aside: [llength $saved] guides; $kept kept"
-  return $saved
-}
-
-# Put back the guides set aside, in their order
-proc guides_restore {saved} {
-  # The Tcl binding takes no corners in the constructor of a box, so one box is set for each guide.
-  # A new guide goes first in its net's list, so they go back in reverse.
-  set box [odb::Rect]
-  foreach item [lreverse $saved] {
-    lassign $item net layer via_layer x0 y0 x1 y1 congested jumper term
-    $box init $x0 $y0 $x1 $y1
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $term
-  }
-  puts "droute: [llength $saved] guides put back"
-}
-
-# Guide count of the block
-proc guides_count {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    incr count [llength [$net getGuides]]
-  }
-  return $count
-}
-
 # Route from the saved wires
 # Returns 1 if the session time limit (ROUTE_STOP_MIN) ended it before the schedule did. The schedule then goes on at route_next_iter.
 proc route_from_wires {drc_report end_iter {first_iter 3}} {
-  global drt_shape_cost drt_marker_cost drt_schedule route_next_iter drt_clip_gcells
+  global drt_shape_cost drt_marker_cost drt_schedule route_next_iter drt_clip_flow_drvs
   set start [clock seconds]
   set stop_min $::env(ROUTE_STOP_MIN)
-  set guides_before [guides_count]
-  set saved [guides_set_aside $drt_clip_gcells]
   detailed_route -single_step_dr -output_drc $drc_report -verbose 1
   drt::step_dr 7 0 3 $drt_shape_cost 0 $drt_shape_cost 0.950 3 1
   puts "droute: incremental pass, [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
@@ -162,17 +102,16 @@ proc route_from_wires {drc_report end_iter {first_iter 3}} {
       break
     }
     lassign $step size offset maze shape marker fixed decay mode
+    if {[drt::detailed_route_num_drvs] <= $drt_clip_flow_drvs && $mode != 1} {
+      set mode 1
+    }
     drt::step_dr $size $offset $maze [expr {$shape * $drt_shape_cost}] [expr {$marker * $drt_marker_cost}] \
       [expr {$fixed * $drt_shape_cost}] $decay $mode 0
-    puts "droute: iteration $iter, [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
+    puts "droute: iteration $iter (rip-up mode $mode), [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
     incr iter
   }
   set route_next_iter $iter
   drt::step_end
-  guides_restore $saved
-  if {[guides_count] != $guides_before} {
-    error "droute: [guides_count] guides after routing, $guides_before before"
-  }
   puts "droute: [drt::detailed_route_num_drvs] violations left after [expr {[clock seconds] - $start}] s"
   return $stopped
 }

@@ -194,20 +194,36 @@ the block. At 14 threads the router repeats exactly, so part 2 from
 Detailed route, part 2, second try
 ----------------------------------
 
-The guide clips are kept small. The router reads guides only when it
-loads the design, and from saved wires it routes without following
-them. So the stages that route from saved wires now take out the guides
-of each net that has a guide box longer than one repair clip (7 gcells of
-0.57 um) before the router loads. They put these guides back, in their
-order, before the database is written, because the incremental global
-route of the later stages reads them. A stage fails if the guide count
-after routing differs from the count before.
+The first idea was to keep the guide clips small. The stages that route
+from saved wires took out the guides of each net with a guide box longer
+than one repair clip (7 gcells of 0.57 um) before the router loaded, and
+put them back, in their order, before the write. On ``droute_first.odb``
+that took out 608,312 guides of 32,774 nets and kept 796,632. A load,
+set-aside and put-back session gave the same guides in the same order
+(1,404,944), and a count check fired when one guide was dropped from the
+put-back list.
 
-On ``droute_first.odb`` this takes out 608,312 guides of 32,774 nets and
-keeps 796,632. A load, set-aside and put-back session on that database
-gave the same guides in the same order, nets, layers, boxes and flags
-(1,404,944). When one guide was dropped from the put-back list, the count
-check fired (1,404,943 after, 1,404,944 before).
+The route from ``droute_first.odb`` then gave the same incremental pass
+(15,583 violations), but iteration 3 left 7,684 violations against run
+J's 1,366. Guides therefore steer the repair passes too, although these
+passes do not follow them; the mechanism was not traced. The run was
+stopped in iteration 4, and the set-aside was taken out of the flow. The
+passes also ran about 1.5 times slower than in the first try (incremental
+pass 77.3 min against 51.1), and the first step of the load took 15 min
+of processor time against 8.7, so the machine was slower that session.
+
+Detailed route, part 2, third try
+---------------------------------
+
+The router picks its own clips only for rip-up modes 0 and 2 at 100
+violations or fewer. Rip-up mode 1, which rips up every net of a clip,
+keeps the schedule's square clips at any count, and a clip without a
+violation is not routed (``FlexDRFlow::determineNextFlow`` of the
+installed router, disassembled, and ``FlexDRWorker::main`` in the public
+source of a nearby version). At 100 violations or fewer every step of the
+schedule now runs in mode 1, with the schedule's clip size, offset and
+costs. Iterations 3 to 6 stay as in the first try, since each starts
+above 100 violations.
 
 The build stood here at this stop. The rest of the detailed route, the
 repair and clock fix edits with their one routing session, the closing
