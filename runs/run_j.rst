@@ -225,6 +225,26 @@ schedule now runs in mode 1, with the schedule's clip size, offset and
 costs. Iterations 3 to 6 stay as in the first try, since each starts
 above 100 violations.
 
-The build stood here at this stop. The rest of the detailed route, the
+``make clock-fix ROUTE_STOP_MIN=100`` (flow of d7f1bea, 14 threads) ran
+from ``droute_first.odb``:
+
+==========================  ==========  =========
+Pass                        Violations  Time
+==========================  ==========  =========
+Incremental (whole-die      15,583      64.5 min
+check)
+Iteration 3                 1,366       81.3 min
+==========================  ==========  =========
+
+Both figures are the first try's, so the router repeats at 14 threads
+across sessions. The stage then paused as set: it wrote
+``droute_resume.odb`` (1,366 violations, next pass iteration 4) and
+failed. Its stamp holds the checksum of ``droute_first.odb`` and the
+stage key, and both match the build. This is the first pause on the
+block. The resume, and the mode-1 passes at 100 violations or fewer,
+have not run.
+
+The build stood here at this stop: part 2 paused before iteration 4.
+The rest of the detailed route, the
 repair and clock fix edits with their one routing session, the closing
 swaps, the finish, the ECO rounds and the sign-off runs have not run.
