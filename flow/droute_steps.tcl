@@ -80,14 +80,94 @@ proc route_save {output stamp stopped} {
   puts "droute: wrote $output"
 }
 
+# Clip offset for the incremental pass
+# A pass can leave a wire that crosses a clip edge in two pieces that end on the edge. A whole-die pass at that offset after a
+# reload takes a pin in through such an end even where all the pin's access points lie in the next clip, and stops (DRT-1231).
+# The pass takes the offset with the fewest such ends on standard cell pins, the preferred one on a tie (runs/run_j.rst).
+proc route_clip_offset {size preferred} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL" || [llength [$grid getGridX]] < 2 || [llength [$grid getGridY]] < 2} {
+    error "droute: no gcell grid in the database, the clip edges are unknown"
+  }
+  set index_x [dict create]
+  set i 0
+  foreach c [$grid getGridX] { dict set index_x $c $i; incr i }
+  set index_y [dict create]
+  set i 0
+  foreach c [$grid getGridY] { dict set index_y $c $i; incr i }
+  set offsets {}
+  for {set k 0} {$k > -$size} {incr k -1} { lappend offsets $k; set ends($k) 0 }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    # Path points on a gcell line
+    set points {}
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      set pt [$path cget -point]
+      lappend points [list [$pt getX] [$pt getY] [[$path cget -layer] getName]]
+      while {[$itr getNextShape $shape]} {
+        set pt [$shape cget -point]
+        lappend points [list [$pt getX] [$pt getY] [[$shape cget -layer] getName]]
+      }
+    }
+    foreach point $points {
+      lassign $point x y layer
+      set gi [expr {[dict exists $index_x $x] ? [dict get $index_x $x] : -1}]
+      set gj [expr {[dict exists $index_y $y] ? [dict get $index_y $y] : -1}]
+      if {$gi < 0 && $gj < 0} continue
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        set box [$iterm getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+        # Inside a pin shape on the point's layer
+        lassign [$inst getLocation] lx ly
+        set w [$master getWidth]
+        set h [$master getHeight]
+        set orient [$inst getOrient]
+        set on_pin 0
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          foreach g [$mpin getGeometry] {
+            if {[$g getTechLayer] eq "NULL" || [[$g getTechLayer] getName] ne $layer} continue
+            set x0 [$g xMin]; set x1 [$g xMax]; set y0 [$g yMin]; set y1 [$g yMax]
+            if {$orient in {MY R180}} { lassign [list [expr {$w - $x1}] [expr {$w - $x0}]] x0 x1 }
+            if {$orient in {MX R180}} { lassign [list [expr {$h - $y1}] [expr {$h - $y0}]] y0 y1 }
+            if {$x >= $lx + $x0 && $x <= $lx + $x1 && $y >= $ly + $y0 && $y <= $ly + $y1} { set on_pin 1 }
+          }
+        }
+        if {!$on_pin} continue
+        foreach k $offsets {
+          if {($gi >= 0 && ($gi - $k) % $size == 0) || ($gj >= 0 && ($gj - $k) % $size == 0)} { incr ends($k) }
+        }
+      }
+    }
+  }
+  set best $preferred
+  set counts {}
+  foreach k $offsets {
+    lappend counts "$k:$ends($k)"
+    if {$ends($k) < $ends($best)} { set best $k }
+  }
+  puts "droute: pin wire ends on clip edges by offset [join $counts { }]; incremental pass at offset $best"
+  return $best
+}
+
 # Route from the saved wires
 # Returns 1 if the session time limit (ROUTE_STOP_MIN) ended it before the schedule did. The schedule then goes on at route_next_iter.
 proc route_from_wires {drc_report end_iter {first_iter 3}} {
   global drt_shape_cost drt_marker_cost drt_schedule route_next_iter drt_clip_flow_drvs
   set start [clock seconds]
   set stop_min $::env(ROUTE_STOP_MIN)
+  set next_step [lindex $drt_schedule [expr {$first_iter - 3}]]
+  set offset [route_clip_offset 7 [expr {$next_step eq "" ? 0 : [lindex $next_step 1]}]]
   detailed_route -single_step_dr -output_drc $drc_report -verbose 1
-  drt::step_dr 7 0 3 $drt_shape_cost 0 $drt_shape_cost 0.950 3 1
+  drt::step_dr 7 $offset 3 $drt_shape_cost 0 $drt_shape_cost 0.950 3 1
   puts "droute: incremental pass, [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
   set iter 3
   set stopped 0

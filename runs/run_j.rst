@@ -244,7 +244,71 @@ stage key, and both match the build. This is the first pause on the
 block. The resume, and the mode-1 passes at 100 violations or fewer,
 have not run.
 
-The build stood here at this stop: part 2 paused before iteration 4.
-The rest of the detailed route, the
-repair and clock fix edits with their one routing session, the closing
-swaps, the finish, the ECO rounds and the sign-off runs have not run.
+Detailed route, part 2, resume
+------------------------------
+
+``make clock-fix`` (flow of ed1727f) went on from the pause. The router
+loaded ``droute_resume.odb`` and found pin access as on
+``droute_first.odb`` (6,525 pins, 491 instance patterns, no pin without an
+access point). The incremental pass then stopped at 10% of its clips with
+``DRT-1231`` ("does not have access point") on the ``SE`` pins of three
+``SDFHx1`` cells, for example ``u_template.tpl_req_data[26]$_DFFE_PP_``,
+and the stage failed after 10 min.
+
+The router raises ``DRT-1231`` when a clip takes a pin in through a wire
+end that lies on the pin's shapes, but none of the pin's access points lies
+in the clip (``FlexDRWorker::initNet_term_helper`` in the public source of
+a nearby version). The ``SE`` pin of ``SDFHx1`` has an M2 bar about 1 um
+long. The wires of the three pins' nets were read from both databases:
+
+=====================================  ===============================  ==========================
+Pin (``SE``)                           ``droute_first.odb``             ``droute_resume.odb``
+=====================================  ===============================  ==========================
+``cells[2][562]``, bar x 19,921 to     one M2 piece to x 19,953         M2 piece ends at x 19,950,
+20,939, access point x 20,925                                           the clip edge
+``cells[2][432]``, bar x 14,953 to     one M2 piece from x 15,957       M2 piece starts at x
+15,971, access point x 15,957                                           15,960, the clip edge
+=====================================  ===============================  ==========================
+
+Iteration 3, at clip offset 0 like the incremental pass, left these wires
+in two pieces that meet on its clip edges (multiples of 3.99 um). After
+the reload, the clip beyond the edge took the pin in through that end
+while the pin's access point lay in the clip before it. A count over the
+whole die of wire ends on clip edges inside a same-net standard cell pin
+gave, by clip offset:
+
+==================  ==  ==  ===  ==  ==  ==  ==
+Database            0   -1  -2   -3  -4  -5  -6
+==================  ==  ==  ===  ==  ==  ==  ==
+droute_first.odb    0   0   118  0   0   0   0
+droute_resume.odb   20  0   106  0   0   0   0
+==================  ==  ==  ===  ==  ==  ==  ==
+
+The incremental pass from ``droute_first.odb`` ran at offset 0, where the
+count is 0. The stages that route from saved wires now take the offset of
+their incremental pass from this count, the fewest ends, and the offset of
+the pass that comes next on a tie (``route_clip_offset``). From
+``droute_first.odb`` that is offset 0, so that path runs as before. On the
+pause it is -1 with 20 ends at 0, so the count flags the database that
+stopped the router. The count ran alone on both databases (1 thread,
+about 40 s each). A resume with it has not run yet.
+
+Detailed route, part 2, fourth try
+----------------------------------
+
+The failed resume's pause was set aside, and ``make clock-fix
+ROUTE_STOP_MIN=300`` (flow of ed1727f, 14 threads) ran part 2 again from
+``droute_first.odb``:
+
+==========================  ==========  =========
+Pass                        Violations  Time
+==========================  ==========  =========
+Incremental (whole-die      15,583      76.2 min
+check)
+Iteration 3                 1,366       103.0 min
+==========================  ==========  =========
+
+The figures repeat the first and third tries; the machine ran slower
+again. The offset count, added while this run went on, chooses offset 0
+from ``droute_first.odb``, so this run makes the same passes as the flow
+with the count.
