@@ -306,9 +306,34 @@ Pass                        Violations  Time
 Incremental (whole-die      15,583      76.2 min
 check)
 Iteration 3                 1,366       103.0 min
+Iteration 4                 444         43.3 min
+Iteration 5                 138         38.7 min
+Iteration 6                 91          28.1 min
+Iteration 7, rip-up mode 1  306         43.4 min
 ==========================  ==========  =========
 
-The figures repeat the first and third tries; the machine ran slower
-again. The offset count, added while this run went on, chooses offset 0
-from ``droute_first.odb``, so this run makes the same passes as the flow
-with the count.
+Iterations 3 to 6 repeat the first try's figures; the machine ran slower
+again. Iteration 7 was the first pass in rip-up mode 1. It kept the
+schedule's square clips, and the longest gap between its 10% progress
+lines was 13.6 min, against the first try's 122.6 min iteration 7 on one
+clip. But it left 306 violations against 91: with every net of a 7-gcell
+clip ripped up at marker cost 1, the clips with a violation were routed
+anew and the count rose. The router's schedule uses mode 1 only with
+clips of 5 and 3 gcells. After iteration 7 the time limit had passed, so
+the stage paused (``droute_resume.odb``, 306 violations, next pass
+iteration 8) after 5 h 32 min.
+
+The offset count, added while this run went on, chooses offset 0 from
+``droute_first.odb``, so the flow with the count makes the same passes as
+this run. The pause's stamp was therefore written again by hand for the
+stage key of the flow with the count (checksum of ``droute_first.odb``
+unchanged). On the pause the count gives 14 ends at offset 0, the
+iteration 3 pieces, and none at -1 and -3 to -6, so the resume's
+incremental pass runs at -5, the offset of iteration 8.
+
+The build stood here at this stop: part 2 paused before iteration 8 with
+306 violations. Whether the passes from there, mode 0 above 100
+violations and mode 1 at 100 or fewer, bring the count to zero has not
+been seen. The repair and clock fix edits with their one routing
+session, the closing swaps, the finish, the ECO rounds and the sign-off
+runs have not run.
