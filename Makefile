@@ -107,7 +107,7 @@ $(ROUTE): $(CTS) $(KEYS)/route
 droute-first: $(DROUTE_FIRST)
 droute: $(DROUTE)
 $(DROUTE_FIRST): $(ROUTE) $(KEYS)/droute_first
-	@$(call run,droute_first,DROUTE_PART=first openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute.tcl)
+	@$(call run,droute_first,openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute.tcl)
 $(DROUTE): $(DROUTE_FIRST) $(KEYS)/droute
 	@$(call run,droute,openroad -threads $(ROUTE_THREADS) -no_init -exit flow/droute_rest.tcl)
 

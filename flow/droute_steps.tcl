@@ -11,16 +11,16 @@
 set drt_shape_cost 8
 set drt_marker_cost 32
 
-# Violations at or below which the router's own flow leaves the schedule's clips
-# At 100 violations or fewer, a pass in rip-up mode 0 or 2 routes the router's guide clips (the merged global-route guides
-# of every net in a violation) while the last pass gained or the costs changed; run J's iteration 7 ran 122.6 min on one
-# such clip. Rip-up mode 1 keeps the schedule's square clips at any count, and only clips that hold a violation are routed.
-set drt_clip_flow_drvs 100
+# Guide pieces, in gcells
+# At 100 violations or fewer, a pass in rip-up mode 0 or 2 routes the router's guide clips: the global-route guides of the
+# nets in a violation that touch it, with boxes of one direction that touch merged into their bounding box. A long guide
+# makes a long clip that runs on one thread (run J, iteration 7: 122.6 min). While the router runs, each guide longer than
+# this is cut at gcell lines into pieces of this length, which cover the same gcells.
+set drt_guide_piece_gcells 7
 
 # Stock schedule from iteration 3
 # Columns: clip size, offset, maze iterations, shape cost, marker cost and fixed-shape cost (as multiples), marker decay,
 # rip-up mode (0 nets in violations, 1 every net, 2 nets near violations, 3 incremental, as the router numbers them).
-# At drt_clip_flow_drvs violations or fewer every step rips up every net of its clips.
 # The router's own loop also widens the clip of a repair pass when a pass gains little; the steps keep the stock size.
 set drt_schedule {
   {7  0  8  1  1  2 0.950 0}  {7 -1  8  1  1  2 0.950 0}  {7 -2  8  1  1  2 0.950 0}  {7 -3  8  1  1  2 0.950 0}
@@ -158,12 +158,100 @@ proc route_clip_offset {size preferred} {
   return $best
 }
 
+# Cut long guides into pieces
+# Returns the guides of each net that had a long one, in their order, for guides_restore.
+proc guides_cut {piece_gcells} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set lines_x [lsort -integer [$grid getGridX]]
+  set lines_y [lsort -integer [$grid getGridY]]
+  set saved {}
+  set pieces 0
+  foreach net [$block getNets] {
+    set guides [$net getGuides]
+    set items {}
+    set new {}
+    foreach guide $guides {
+      set b [$guide getBox]
+      set item [list [$guide getLayer] [$guide getViaLayer] [$b xMin] [$b yMin] [$b xMax] [$b yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      lappend items $item
+      lassign $item layer via_layer x0 y0 x1 y1 congested jumper term
+      # Cuts along the long side at every piece_gcells-th gcell line inside the box
+      set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+      lassign [expr {$horizontal ? [list $x0 $x1 $lines_x] : [list $y0 $y1 $lines_y]}] lo hi lines
+      set first [expr {[lsearch -integer -sorted -bisect $lines $lo] + 1}]
+      set last [lsearch -integer -sorted -bisect $lines [expr {$hi - 1}]]
+      set cuts [list $lo]
+      for {set j [expr {$first + $piece_gcells - 1}]} {$j <= $last} {incr j $piece_gcells} {
+        lappend cuts [lindex $lines $j]
+      }
+      lappend cuts $hi
+      foreach a [lrange $cuts 0 end-1] b [lrange $cuts 1 end] {
+        lappend new [expr {$horizontal ? [list $layer $via_layer $a $y0 $b $y1 $congested $jumper $term] \
+          : [list $layer $via_layer $x0 $a $x1 $b $congested $jumper $term]}]
+      }
+    }
+    if {[llength $new] == [llength $items]} continue
+    lappend saved [list $net $items]
+    foreach guide $guides { odb::dbGuide_destroy $guide }
+    guides_create $net $new
+    incr pieces [llength $new]
+  }
+  puts "droute: guides of [llength $saved] nets cut into $pieces pieces of at most $piece_gcells gcells"
+  return $saved
+}
+
+# Put back the guides that guides_cut replaced
+proc guides_restore {saved} {
+  foreach entry $saved {
+    lassign $entry net items
+    foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+    guides_create $net $items
+  }
+  puts "droute: guides of [llength $saved] nets put back"
+}
+
+# Create guides in the order given
+# A new guide goes first in its net's list, so they are made in reverse. The binding takes no corners in the constructor of
+# a box, so one box is set for each guide.
+proc guides_create {net items} {
+  set box [odb::Rect]
+  foreach item [lreverse $items] {
+    lassign $item layer via_layer x0 y0 x1 y1 congested jumper term
+    $box init $x0 $y0 $x1 $y1
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
+
+# Checksum of the block's guides, in order
+proc guides_digest {file} {
+  set f [open $file w]
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      set b [$guide getBox]
+      set via_layer [$guide getViaLayer]
+      puts $f "[$net getName] [[$guide getLayer] getName] [expr {$via_layer eq "NULL" ? "-" : [$via_layer getName]}]\
+        [$b xMin] [$b yMin] [$b xMax] [$b yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]"
+    }
+  }
+  close $f
+  set digest [lindex [exec md5sum $file] 0]
+  file delete $file
+  return $digest
+}
+
 # Route from the saved wires
 # Returns 1 if the session time limit (ROUTE_STOP_MIN) ended it before the schedule did. The schedule then goes on at route_next_iter.
 proc route_from_wires {drc_report end_iter {first_iter 3}} {
-  global drt_shape_cost drt_marker_cost drt_schedule route_next_iter drt_clip_flow_drvs
+  global drt_shape_cost drt_marker_cost drt_schedule route_next_iter drt_guide_piece_gcells
   set start [clock seconds]
   set stop_min $::env(ROUTE_STOP_MIN)
+  set guides_file [file rootname $drc_report].guides
+  set guides_before [guides_digest $guides_file]
+  set saved [guides_cut $drt_guide_piece_gcells]
   set next_step [lindex $drt_schedule [expr {$first_iter - 3}]]
   set offset [route_clip_offset 7 [expr {$next_step eq "" ? 0 : [lindex $next_step 1]}]]
   detailed_route -single_step_dr -output_drc $drc_report -verbose 1
@@ -182,9 +270,6 @@ proc route_from_wires {drc_report end_iter {first_iter 3}} {
       break
     }
     lassign $step size offset maze shape marker fixed decay mode
-    if {[drt::detailed_route_num_drvs] <= $drt_clip_flow_drvs && $mode != 1} {
-      set mode 1
-    }
     drt::step_dr $size $offset $maze [expr {$shape * $drt_shape_cost}] [expr {$marker * $drt_marker_cost}] \
       [expr {$fixed * $drt_shape_cost}] $decay $mode 0
     puts "droute: iteration $iter (rip-up mode $mode), [drt::detailed_route_num_drvs] violations, [expr {[clock seconds] - $start}] s"
@@ -192,6 +277,10 @@ proc route_from_wires {drc_report end_iter {first_iter 3}} {
   }
   set route_next_iter $iter
   drt::step_end
+  guides_restore $saved
+  if {[guides_digest $guides_file] ne $guides_before} {
+    error "droute: the guides put back differ from those before routing"
+  }
   puts "droute: [drt::detailed_route_num_drvs] violations left after [expr {[clock seconds] - $start}] s"
   return $stopped
 }

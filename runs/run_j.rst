@@ -337,3 +337,10 @@ violations and mode 1 at 100 or fewer, bring the count to zero has not
 been seen. The repair and clock fix edits with their one routing
 session, the closing swaps, the finish, the ECO rounds and the sign-off
 runs have not run.
+
+End of run J
+------------
+
+Run J's build folder was lost with its machine before the resume from
+this pause ran. No later stage of run J ran. The same RTL is laid out
+again as run K (``runs/run_k.rst``).
