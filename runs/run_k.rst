@@ -67,6 +67,17 @@ Stage                 Time          Result
 ====================  ============  ==============================================
 synthesis             150 s         119,870 cells (run J: 120,134)
 floorplan, scan       75 s, 12 s
+placement             24 min        setup 0.0 ps, 129,778 cells, 1,257 SLVT (run J:
+                                    0.0 ps, 130,553, 602)
+clock trees           23 min        setup -85.7 ps, hold -5.5 ps (run J: -31.0,
+                                    -5.4); mean ``clk`` arrival 393.3 ps at SS,
+                                    3,610 hold cells
+global route          41 min        no overflow (22.7% usage), setup -4.5 ps,
+                                    hold -7.7 ps, 1,036 repair cells, 140,052 cells
+                                    (run J: -1.8, -1.6, 140,595); hold repair on
+                                    the estimates started from 1,082 endpoints
 ====================  ============  ==============================================
 
-The stages after scan have not finished at this commit.
+The placement stage writes ``runs/bannu_gpm_place.png``, which now shows
+run K's placement. The first part of the detailed route had begun at
+this commit.

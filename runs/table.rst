@@ -38,6 +38,9 @@ J    f4971ff  placement   +0.0      0.0       --     --        --      130,553  
 J    f4971ff  clock tree  -31.0     -1,254.0  -5.4   --        --      139,265  3,574 hold cells
 J    f4971ff  global rt.  -1.8      -9.3      -1.6   0         --      140,595  922 repair cells, 59 min
 J    f4971ff  det. rt. 1  --        --        --     --        10,422  140,595  iterations 0 and 1, 2 h 53 min
+K    ffa373d  placement   +0.0      0.0       --     --        --      129,778  run J's RTL and flow, new synthesis
+K    ffa373d  clock tree  -85.7     -13,441   -5.5   --        --      138,444  3,610 hold cells
+K    ffa373d  global rt.  -4.5      -16.1     -7.7   0         --      140,052  1,036 repair cells, 41 min
 ===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
 
 The ECO rows are timed at 888.9 ps on each round's own extraction, and
