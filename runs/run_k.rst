@@ -76,8 +76,10 @@ global route          41 min        no overflow (22.7% usage), setup -4.5 ps,
                                     hold -7.7 ps, 1,036 repair cells, 140,052 cells
                                     (run J: -1.8, -1.6, 140,595); hold repair on
                                     the estimates started from 1,082 endpoints
+detailed route 1      2 h 9 min     iteration 0: 49,268 violations (50.7 min),
+                                    iteration 1: 10,314 (76.8 min), peak 47.8 GB
+                                    (run J: 48,959 and 10,422, 2 h 53 min)
 ====================  ============  ==============================================
 
 The placement stage writes ``runs/bannu_gpm_place.png``, which now shows
-run K's placement. The first part of the detailed route had begun at
-this commit.
+run K's placement.

@@ -41,6 +41,7 @@ J    f4971ff  det. rt. 1  --        --        --     --        10,422  140,595  
 K    ffa373d  placement   +0.0      0.0       --     --        --      129,778  run J's RTL and flow, new synthesis
 K    ffa373d  clock tree  -85.7     -13,441   -5.5   --        --      138,444  3,610 hold cells
 K    ffa373d  global rt.  -4.5      -16.1     -7.7   0         --      140,052  1,036 repair cells, 41 min
+K    ffa373d  det. rt. 1  --        --        --     --        10,314  140,052  iterations 0 and 1, 2 h 9 min
 ===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
 
 The ECO rows are timed at 888.9 ps on each round's own extraction, and
