@@ -81,5 +81,20 @@ detailed route 1      2 h 9 min     iteration 0: 49,268 violations (50.7 min),
                                     (run J: 48,959 and 10,422, 2 h 53 min)
 ====================  ============  ==============================================
 
-The placement stage writes ``runs/bannu_gpm_place.png``, which now shows
-run K's placement.
+End of run K
+------------
+
+``make droute ROUTE_STOP_MIN=1`` then began the second part from
+``droute_first.odb``. Its first figures, from the stage log:
+
+* ``guides of 32824 nets cut into 820705 pieces of at most 7 gcells``:
+  the guide cut ran on the full block.
+* Pin wire ends on clip edges by offset: 0 at offset 0 and -1, 134 at
+  -2, 0 at -3 to -6, so the incremental pass ran at offset 0.
+* The incremental pass stood at 20% with 3,112 violations after 7 min,
+  at 47 GB.
+
+Run K's build folder was lost with its machine during that pass, before
+it saved a pause. No later stage of run K ran, and the guide-clip passes
+at 100 violations or fewer have not run on the block. The same RTL and
+flow are laid out again as run L (``runs/run_l.rst``).

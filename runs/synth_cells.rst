@@ -12,14 +12,14 @@ Unit           Cells   Area (um2)  Macros
 bannu_gpm      109     27677.1     23
 gpm_axi        798     100.3       0
 gpm_bank_xbar  7185    833.0       0
-gpm_blend      15660   1752.6      0
+gpm_blend      15878   1764.2      0
 gpm_cmd        2204    324.3       0
 gpm_fetch      2127    280.6       0
 gpm_interp     40406   4800.1      0
-gpm_search     49658   7096.8      0
+gpm_search     49693   7087.3      0
 gpm_status     518     60.7        0
 gpm_template   3737    459.4       0
-total          122402  43384.8     23
+total          122655  43386.8     23
 =============  ======  ==========  ======
 
 Lane count

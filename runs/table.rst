@@ -42,6 +42,9 @@ K    ffa373d  placement   +0.0      0.0       --     --        --      129,778  
 K    ffa373d  clock tree  -85.7     -13,441   -5.5   --        --      138,444  3,610 hold cells
 K    ffa373d  global rt.  -4.5      -16.1     -7.7   0         --      140,052  1,036 repair cells, 41 min
 K    ffa373d  det. rt. 1  --        --        --     --        10,314  140,052  iterations 0 and 1, 2 h 9 min
+L    ffa373d  placement   +0.0      0.0       --     --        --      130,245  run K's flow, new synthesis
+L    ffa373d  clock tree  -33.7     -572.5    -4.8   --        --      139,126  3,881 hold cells
+L    ffa373d  global rt.  -19.5     -159.1    -2.3   0         --      140,335  671 repair cells, 36 min
 ===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
 
 The ECO rows are timed at 888.9 ps on each round's own extraction, and

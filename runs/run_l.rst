@@ -1,0 +1,36 @@
+Run L
+=====
+
+Run L lays out the RTL of commit f4971ff with run K's flow (commit
+ffa373d), after run K's build folder was lost with its machine during
+the second part of its detailed route (``runs/run_k.rst``). Synthesis
+does not repeat (``runs/release.rst``), so run L is a new sample.
+
+Stages
+------
+
+``make droute-first`` in the project's checkout at commit df17b3a (the
+flow of ffa373d), build folder empty at the start, at the pinned thread
+counts (8, and 14 for the router).
+
+====================  ============  ==============================================
+Stage                 Time          Result
+====================  ============  ==============================================
+synthesis             141 s         120,123 cells (run K: 119,870)
+floorplan, scan       66 s, 12 s
+placement             28 min        setup 0.0 ps, 130,245 cells, 692 SLVT (run K:
+                                    0.0 ps, 129,778, 1,257)
+clock trees           37 min        setup -33.7 ps, TNS -572.5 ps, hold -4.8 ps
+                                    (run K: -85.7, -13,440.5, -5.5); mean ``clk``
+                                    arrival 388.3 ps at SS, 3,881 hold cells,
+                                    139,126 cells
+global route          36 min        no overflow (22.5% usage), setup -19.5 ps,
+                                    TNS -159.1 ps, hold -2.3 ps, 671 repair
+                                    cells, 140,335 cells (run K: -4.5, -16.1,
+                                    -7.7, 140,052); hold repair on the estimates
+                                    started from 675 endpoints
+====================  ============  ==============================================
+
+The placement stage writes ``runs/bannu_gpm_place.png``, which shows run
+L's placement, and synthesis writes ``runs/synth_cells.rst``, which
+shows run L's netlist.
