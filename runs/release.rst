@@ -88,9 +88,9 @@ route had begun and was stopped. The stages after it have not run.
 Run I was not resumed. Its clone and build folder were lost with the
 machine that held them, and the RTL has since been mended (commit
 f4971ff, ``runs/run_j.rst``), so a release of 78ad88f would carry the
-unmended RTL. The release was then run J, whose build folder was lost
-in its detailed route in turn, and is now run K (``runs/run_k.rst``).
-Run K is built by make in the project's
+unmended RTL. The release was then run J, and then run K, whose build
+folders were lost in their detailed routes in turn, and is now run L
+(``runs/run_l.rst``). Run L is built by make in the project's
 checkout from an empty build folder and resumed across stops, and every
 stage is keyed on the content of its inputs, so the last ``make signoff
 SIGNOFF_FLAGS=--record`` runs no stage whose inputs differ from the

@@ -29,6 +29,9 @@ global route          36 min        no overflow (22.5% usage), setup -19.5 ps,
                                     cells, 140,335 cells (run K: -4.5, -16.1,
                                     -7.7, 140,052); hold repair on the estimates
                                     started from 675 endpoints
+detailed route 1      2 h 14 min    iteration 0: 48,074 violations (55.2 min),
+                                    iteration 1: 9,786 (76.7 min), peak 47.9 GB
+                                    (run K: 49,268 and 10,314, 2 h 9 min)
 ====================  ============  ==============================================
 
 The placement stage writes ``runs/bannu_gpm_place.png``, which shows run
