@@ -46,6 +46,7 @@ L    ffa373d  placement   +0.0      0.0       --     --        --      130,245  
 L    ffa373d  clock tree  -33.7     -572.5    -4.8   --        --      139,126  3,881 hold cells
 L    ffa373d  global rt.  -19.5     -159.1    -2.3   0         --      140,335  671 repair cells, 36 min
 L    ffa373d  det. rt. 1  --        --        --     --        9,786   140,335  iterations 0 and 1, 2 h 14 min
+L    ffa373d  det. rt. 2  --        --        --     --        14,447  140,335  incremental pass, then paused
 ===  =======  ==========  ========  ========  =====  ========  ======  =======  ===================================
 
 The ECO rows are timed at 888.9 ps on each round's own extraction, and
