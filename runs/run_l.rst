@@ -32,9 +32,10 @@ global route          36 min        no overflow (22.5% usage), setup -19.5 ps,
 detailed route 1      2 h 14 min    iteration 0: 48,074 violations (55.2 min),
                                     iteration 1: 9,786 (76.7 min), peak 47.9 GB
                                     (run K: 49,268 and 10,314, 2 h 9 min)
-detailed route 2      52 min        guides of 32,925 nets cut into 806,131 pieces;
-(``make droute        to the pause  pin wire ends on clip edges 0 at offsets 0
-ROUTE_STOP_MIN=1``)                 and -1, 130 at -2, 0 at -3 to -6; incremental
+detailed route 2      52 min        ``make droute ROUTE_STOP_MIN=1``: guides of
+                      to the pause  32,925 nets cut into 806,131 pieces; pin wire
+                                    ends on clip edges 0 at offsets 0 and -1, 130
+                                    at -2, 0 at -3 to -6; incremental
                                     pass at offset 0: 14,447 violations (48.9
                                     min, peak 47.7 GB; run J: 15,583); guides put
                                     back, checksum equal; paused before
